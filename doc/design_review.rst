@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Each fault that could
+be shown with a failing case is listed below with its fix and the test or run
+that covers it. Rows 13 to 15 come from a second review of the fixed plan. A
+finding is serious where the plan as written would break the function, a
+target or a limit in ordinary use, and moderate where it does so only in a
+corner case or where a limit cannot be met by any design.
+
+Testbench runs are named as in the testbench. Layout figures are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 34 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Gradient-correction blocks back to back. With three-row windows and
+       half-rate read slots, the first rows of the next half are read only
+       after the boundary, and both the correlation array and the output
+       stage pause about six cycles a block (70 cycles, 70 x 4 = 280 > 256).
+     - serious
+     - Each window reads the next block's first rows ahead in its spare
+       slots. Two rows were planned at first, three after row 15.
+     - workload (block_cycles and lanes against the goal of 256)
+   * - 2
+     - LANES = 3, chosen because its cell count lands nearer 82k than four
+       lanes. Rows of 16 samples do not split into threes, and
+       86 x 3 = 258 > 256 fails the goal whatever the design does.
+     - moderate
+     - LANES is 4 or 2. Any other value stops elaboration.
+     - elaboration with LANES = 3, which must stop, and the first synthesis
+       cell count in runs/
+   * - 3
+     - A re-interpolated block followed by gradient blocks, or ``out_ready``
+       held low. The solver never stalls and delivers the next block's
+       motions long before the output stage uses them, so a store of one
+       subblock row is overwritten.
+     - moderate
+     - A motion store of 16 entries per tile half, freed with its half.
+     - motion_store (re-interpolated block, then gradient blocks, with
+       ``out_ready`` stalls, against the model)
+   * - 4
+     - ``rst_n`` asserted while the sequencer drops every clock-gate enable.
+       Synchronously reset flops behind closed gates keep X in four-state
+       simulation and their start value in a gate simulation, and the
+       register bridge's synchronizer behind its own gate never wakes.
+     - serious
+     - A synchronized reset forces every gate of its domain open.
+       Synchronizers, boundary input registers and ready flops run on the
+       ungated clock. The minimum reset length covers the synchronizer, the
+       gate latch and the clearing edge.
+     - four-state simulation with no control output unknown after reset, and
+       reset_min from a random start state, on RTL and netlist
+   * - 5
+     - ``rst_n`` alone in mid-traffic. A pass-through on ``rst_n`` drops
+       coefficient beats that belong to another unit, and a fetch tile cut
+       at beat 20 restarts at beat 0 while the fetch resumes at beat 21,
+       which misaligns every later tile.
+     - serious
+     - The pass-through has its own reset ``pt_rst_n``. ``rst_n`` is the
+       decode pipe's reset, shared with the command source, the fetch and
+       reconstruction, and transfers restart at a tile boundary.
+     - reset_core (partner models reset with ``rst_n``), reset_pt
+   * - 6
+     - The host drops ``reg_req`` at ``reg_ack`` and raises it again while
+       ``reg_ack`` is still high (about four ``csr_clk`` cycles). The new
+       access completes at once with the old read data, and a write can
+       land later at the wrong address.
+     - serious
+     - The host raises ``reg_req`` only while ``reg_ack`` is low (full
+       four-phase handshake).
+     - regs (assertion on the host rule, back-to-back accesses against the
+       model)
+   * - 7
+     - A reset during a register access. An acknowledged read returns the
+       value that ``rst_n`` has just cleared, and a write that was already
+       performed is performed again after ``csr_rst_n``.
+     - moderate
+     - Accesses stall while ``rst_n`` is asserted, and the read-data holding
+       register is not cleared by ``rst_n``. The interface specification
+       (Register access and resets) gives the outcome for either reset in
+       each phase of the handshake.
+     - reset_sweep (each reset in each cycle of a register transfer),
+       reset_core, reset_csr
+   * - 8
+     - A THRESH write lands in the middle of an adaptive block, which is then
+       split between two thresholds at a point that depends on the clock
+       phase, so the model cannot predict it.
+     - moderate
+     - LAMBDA and THRESH are stored with the command when it is accepted.
+     - modes (LAMBDA and THRESH written during adaptive blocks)
+   * - 9
+     - A stage budget of 540 ps that left out the 5% OCV. An SDFHx1 stage
+       with 540 ps of logic misses 675.7 ps by about 22 ps, so the ECO
+       would need more than sizing.
+     - serious
+     - The RTL is pipelined for about 515 ps of LVT logic at the slow
+       corner, derived with OCV in the design plan (Timing budgets).
+     - placed timing at the slow corner at 675.7 ps as well as 704.2 ps, in
+       the trial runs in runs/
+   * - 10
+     - A base repair margin of 25 ps. The 1.48 GHz period takes 27.6 ps from
+       every register-to-register slack, so every repaired endpoint fails by
+       up to 2.6 ps and the ECO starts from the whole repaired set against a
+       3% footprint.
+     - serious
+     - The base flow repairs setup with a margin of 35 ps.
+     - base routed slack histogram and the ECO's starting violator count in
+       runs/
+   * - 11
+     - The floorplan with the north band, the macro row and a pass-through
+       band free of cells leaves the logic region about 90% full before
+       repair.
+     - serious
+     - A north band of 5 um, and the pass-through band holds logic under a
+       50% partial placement blockage. The logic averages about 69%.
+     - placement density and global-route congestion of the trial floorplan
+       in runs/
+   * - 12
+     - A minimum input delay of 0 with registers at the pins fails hold by 6
+       to 9 ps at the fast corner on about 1,100 input bits.
+     - moderate
+     - No change to the limits, because the neighbours' minimum delay is not
+       given and 0 is the safe bound. About 1,100 hold buffers (about
+       80 um2) are budgeted at the boundary registers.
+     - hold repair count and area at the ports in runs/
+   * - 13
+     - The pass-through has no ready. A beat sent in the two or three ``clk``
+       edges after ``pt_rst_n`` is released, while the synchronizer still
+       holds the valid stage in reset, is lost.
+     - serious
+     - The sender keeps ``pt_in_valid`` low from the assertion of
+       ``pt_rst_n`` until the fourth rising ``clk`` edge after its release,
+       as stated in the interface specification (Resets) and the
+       integration notes.
+     - reset_pt (assertion on the testbench's sender, and a directed beat at
+       the first allowed cycle)
+   * - 14
+     - A core reset after ``reg_ack`` while the host still holds ``reg_req``
+       high with a new address and data. Once out of reset the core would
+       serve a request that nobody made, with the new contents.
+     - serious
+     - The ``csr_clk`` half latches each request's contents, withdraws its
+       internal request at the acknowledge, holds ``reg_ack`` until
+       ``reg_req`` falls, and forwards the next request only once the
+       ``clk`` half's acknowledge is low.
+     - reset_core (directed case)
+   * - 15
+     - The read-ahead window of two rows leaves row 2 of the next block
+       unread at the boundary. Its read waits for the next slot and the read
+       latency, about three cycles a block (67 x 4 = 268 > 256).
+     - serious
+     - The windows hold three rows read ahead, so the first three rows of
+       the next block are in place at the boundary.
+     - workload (block_cycles)
