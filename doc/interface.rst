@@ -91,8 +91,10 @@ A prediction tile is 18 rows of 18 samples, two beats a row (36 beats). The
 first beat of a row holds columns 0 to 8 and the second columns 9 to 17.
 
 The four fetch ports are independent of each other and of the command port.
-A port's ready falls when both of its tile buffers hold blocks that the output
-stage has not finished.
+A port's ready falls when the tile buffer half that its next beat goes to is
+still in use. A half is freed once the output stage has finished its block and
+all four fetch ports have completed their tiles in it, so a port can wait for
+another port's tile.
 
 Output beats
 ------------
@@ -149,7 +151,9 @@ samples ``reg_req``, so the host may change them as soon as ``reg_ack`` rises,
 even before it drops ``reg_req``. The block never starts an access while
 ``reg_ack`` is high, and it holds ``reg_ack`` high until ``reg_req`` is low, so
 a request held high after its acknowledge is not served twice. An access takes
-about four ``csr_clk`` cycles from request to acknowledge.
+seven to nine ``csr_clk`` cycles from request to acknowledge, because the
+request and the acknowledge each cross through a two-stage synchronizer and
+the read data are captured one cycle after the request is withdrawn.
 
 Concurrent updates
 ------------------
@@ -219,6 +223,12 @@ phase  ``rst_n`` alone                              ``csr_rst_n`` alone
 4      completes                                    ``reg_ack`` falls; the access is complete
 =====  ===========================================  ===========================================
 
+With both resets asserted together in phase 1 or 2, no acknowledge is given,
+and a write can land once after the core leaves reset.
+
 After ``csr_rst_n`` the block waits until the ``clk`` half has withdrawn any
 old acknowledge before it serves the next request, so an access in the first
-cycle after the reset is served normally.
+cycle after the reset is served normally. This relies on ``csr_rst_n`` lasting
+longer than the ``clk`` half takes to see the request fall (about three
+``clk`` cycles), which the minimum length of ``csr_rst_n`` covers because
+``clk`` is the faster clock.

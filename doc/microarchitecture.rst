@@ -88,7 +88,7 @@ Port side: ``fetch_valid``, ``fetch_ready``, ``fetch_data[BEAT-1:0]`` (120 or
 banks of that beat: ``bank_wen_mask[BANKS]``). Status: ``rows[2][4:0]``, the
 number of complete rows written into each half since its last release, visible
 from the cycle after the write edge; ``tile_done[2]``, the half holds a
-complete tile. Input ``release[2]``: pulse that frees a half (clears its
+complete tile. Input ``release_half[2]``: pulse that frees a half (clears its
 ``rows`` and ``tile_done``). The unit writes tiles into halves 0, 1, 0, ... and
 holds ``fetch_ready`` low while the half that the next beat goes to is not free.
 
@@ -108,7 +108,7 @@ cleared when the output stage starts it) and the block parameters.
   ``out_accept``. A grant needs ``out_accept`` and ``out_owed`` of the next
   half.
 * From ``bdof_output``: ``out_block_done`` (pulse), ``out_block_half``.
-  ``release[2]`` (pulse to the four fills and the solver) follows once the
+  ``release_half[2]`` (pulse to the four fills and the solver) follows once the
   output stage has finished the half and all four fills report
   ``tile_done`` for it.
 * Block parameters, per half, latched from the head entry at the correlation
@@ -145,7 +145,7 @@ subblock is written into the motion store at most 18 cycles after its
 
 * Sums from ``bdof_corr`` as above; ``blk_lambda``, ``blk_lim`` in (taken by
   ``sums_half``).
-* ``release[2]`` in: clears the half's ready flags.
+* ``release_half[2]`` in: clears the half's ready flags.
 * ``mv_row_ready[2][3:0]``: subblock row ``u`` of the half has all four
   motions stored.
 * Read port: ``mv_half``, ``mv_row[1:0]`` in; ``mv_x[4][4:0]``,
@@ -198,8 +198,10 @@ bdof_csr and bdof_csr_bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bridge's ``csr_clk`` half captures a request, latches its contents, raises
-a request level towards ``clk``, waits for the acknowledge level, captures the
-read data, withdraws the request level, raises ``reg_ack``, and drops
+a request level towards ``clk``, waits for the acknowledge level, withdraws
+the request level, captures the read data one cycle later (after a core reset
+the ``clk`` half may repeat the access until it sees the request fall, so the
+holding register is only stable then), raises ``reg_ack``, and drops
 ``reg_ack`` once ``reg_req`` is low and the acknowledge level has fallen. The
 ``clk`` half, on the rising request level, performs the access for one cycle
 (``acc_valid``, ``acc_we``, ``acc_addr[7:0]``, ``acc_wdata[31:0]``), stores
