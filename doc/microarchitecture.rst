@@ -169,7 +169,9 @@ block started.
 * ``out_start``, ``out_start_half`` in, ``out_accept`` out;
   ``out_block_done``, ``out_block_half`` out.
 * Prediction reads as for the correlation array, in the cycles where
-  ``pred_slot`` is 0: ``out_pred_ren``, ``out_pred_raddr[5:0]``.
+  ``pred_slot`` is 0: ``pred_rows0``, ``pred_rows1`` in, ``out_pred_ren``,
+  ``out_pred_raddr[5:0]`` out. A grant only says that the correlation array has
+  started the block, so the read-ahead also waits for the rows to be written.
 * Reference reads: ``ref_rows0[2][4:0]``, ``ref_rows1[2][4:0]`` in;
   ``ref_ren``, ``ref_raddr[5:0]`` out; ``ref0_rdata``, ``ref1_rdata`` in.
 * Motion: ``mv_row_ready``, ``mv_half``, ``mv_row``, ``mv_x``, ``mv_y``.
