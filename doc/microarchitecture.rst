@@ -19,6 +19,10 @@ Shared rules
   and synchronizers, which run on ``clk``.
 * No flop uses an asynchronous reset, except those inside
   ``bdof_reset_sync``.
+* The ready and valid outputs of the core's ports (``cmd_ready``,
+  ``fetch_*_ready``, ``out_valid``) are gated by ``port_rst_n``, a second
+  synchronized copy of ``rst_n`` (``u_rst_port``) that drives only those
+  gates, so that the core's wide reset tree stays off the port paths.
 * Every macro read is registered inside ``bdof_sram_64x64``. Read data appear
   two cycles after the cycle in which ``ren`` and ``raddr`` are driven, and
   hold until the next read.

@@ -63,6 +63,7 @@ module bdof #(
 
     // Resets
     logic core_reset_n;
+    logic        port_reset_n;
     logic csr_reset_n;
     logic pt_reset_n;
 
@@ -71,6 +72,16 @@ module bdof #(
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
         .rst_out_n (core_reset_n)
+    );
+
+    // The port gates take a reset copy of their own, so that the wide reset tree of the core stays off
+    // the ready and valid outputs. Both copies release on the same edge or one cycle apart, and the
+    // gated flops are still held by the core reset, so a port never shows a beat early.
+    bdof_reset_sync u_rst_port (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (port_reset_n)
     );
 
     bdof_reset_sync u_rst_csr (
@@ -131,6 +142,7 @@ module bdof #(
     bdof_cmd u_cmd (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .port_rst_n  (port_reset_n),
         .scan_en     (scan_en),
         .cmd_valid   (cmd_valid),
         .cmd_ready   (cmd_ready),
@@ -184,6 +196,7 @@ module bdof #(
     bdof_fill #(.KIND(0)) u_fill_ref0 (
         .clk           (clk),
         .rst_n         (core_reset_n),
+        .port_rst_n    (port_reset_n),
         .scan_en       (scan_en),
         .fetch_valid   (fetch_ref0_valid),
         .fetch_ready   (fetch_ref0_ready),
@@ -200,6 +213,7 @@ module bdof #(
     bdof_fill #(.KIND(0)) u_fill_ref1 (
         .clk           (clk),
         .rst_n         (core_reset_n),
+        .port_rst_n    (port_reset_n),
         .scan_en       (scan_en),
         .fetch_valid   (fetch_ref1_valid),
         .fetch_ready   (fetch_ref1_ready),
@@ -216,6 +230,7 @@ module bdof #(
     bdof_fill #(.KIND(1)) u_fill_pred0 (
         .clk           (clk),
         .rst_n         (core_reset_n),
+        .port_rst_n    (port_reset_n),
         .scan_en       (scan_en),
         .fetch_valid   (fetch_pred0_valid),
         .fetch_ready   (fetch_pred0_ready),
@@ -232,6 +247,7 @@ module bdof #(
     bdof_fill #(.KIND(1)) u_fill_pred1 (
         .clk           (clk),
         .rst_n         (core_reset_n),
+        .port_rst_n    (port_reset_n),
         .scan_en       (scan_en),
         .fetch_valid   (fetch_pred1_valid),
         .fetch_ready   (fetch_pred1_ready),
@@ -645,6 +661,7 @@ module bdof #(
     bdof_outbuf u_outbuf (
         .clk        (clk),
         .rst_n      (core_reset_n),
+        .port_rst_n (port_reset_n),
         .scan_en    (scan_en),
         .sb_done    (sb_done),
         .sb_buf     (sb_buf),

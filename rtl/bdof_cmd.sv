@@ -2,6 +2,7 @@
 module bdof_cmd (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic        cmd_valid,
@@ -38,7 +39,7 @@ module bdof_cmd (
     logic [1:0][15:0] entry_lambda;
     logic [1:0][3:0]  entry_thresh;
 
-    assign cmd_ready = ready_q & rst_n;
+    assign cmd_ready = ready_q & port_rst_n;
     assign cmd_accept = cmd_valid & cmd_ready;
 
     for (genvar e = 0; e < 2; e++) begin : g_full

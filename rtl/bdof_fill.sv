@@ -10,6 +10,7 @@ module bdof_fill #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   port_rst_n,
     input  logic                   scan_en,
 
     input  logic                   fetch_valid,
@@ -42,7 +43,7 @@ module bdof_fill #(
     logic [4:0] write_row;
     logic       row_written;
 
-    assign fetch_ready = ready_q & rst_n;
+    assign fetch_ready = ready_q & port_rst_n;
     assign accept = fetch_valid & fetch_ready;
     assign tile_end = accept && at_second && row == 5'(ROWS - 1);
     assign fill_half_next = fill_half ^ tile_end;

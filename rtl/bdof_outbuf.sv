@@ -5,6 +5,7 @@
 module bdof_outbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        sb_done,
@@ -157,7 +158,7 @@ module bdof_outbuf (
   assign move = out_valid && out_ready;
 
   // The port shows no beat from the edge that the reset is asserted on.
-  assign out_valid = valid_q && rst_n;
+  assign out_valid = valid_q && port_rst_n;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
