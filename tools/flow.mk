@@ -1,0 +1,11 @@
+# Tools of the bdof flow, included by the top Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+
+# Synthesis: the script takes the output folder, then the RTL files.
+SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
+
+# Place and route: OpenROAD-flow-scripts runs every step on laypnr, and so do the flow's own scripts.
+export OPENROAD_EXE = $(LAYPNR)
+PNR_COMMAND = $(LAYPNR) -exit -no_splash
