@@ -1,0 +1,88 @@
+{
+  "top": "bdof",
+  "files": [
+    "rtl/bdof_sync.sv",
+    "rtl/bdof_reset_sync.sv",
+    "rtl/bdof_clock_gate.sv",
+    "rtl/bdof_sram_64x64.sv",
+    "rtl/bdof_cmd.sv",
+    "rtl/bdof_fill.sv",
+    "rtl/bdof_seq.sv",
+    "rtl/bdof_csr.sv",
+    "rtl/bdof_csr_bridge.sv",
+    "rtl/bdof_passthru.sv",
+    "rtl/bdof_corr.sv",
+    "rtl/bdof_solver.sv",
+    "rtl/bdof_output_taps.sv",
+    "rtl/bdof_output_filter.sv",
+    "rtl/bdof_output_window.sv",
+    "rtl/bdof_output_correct.sv",
+    "rtl/bdof_output_reinterp.sv",
+    "rtl/bdof_output.sv",
+    "rtl/bdof_outbuf.sv",
+    "rtl/bdof.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7042,
+      "target_ns": 0.7042
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bdof_tb",
+    "files": [
+      "model/bdof_model_pkg.sv",
+      "tb/bdof_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bdof_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bdof_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "block_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
