@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+
+for target in ${CI_STEPS:-docs docs_bad function flow early floorplan floorplan_bad}; do
+    case $target in
+        docs)          step docs make docs ;;
+        docs_bad)      step docs_bad make docs-bad ;;
+        function)      step function signoff run signoff/bdof.toml --only lock,design,bench --out build/signoff/ci-function ;;
+        flow)          step flow make place ;;
+        early)         step early make early ;;
+        floorplan)     step floorplan make check-floorplan ;;
+        floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
+        *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;
+    esac
+done
+
+[ "${#failures[@]}" -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
