@@ -1,0 +1,16 @@
+// Functional model of the kit's ICGx1 LVT clock gate, for the project's own simulator runs
+`timescale 1ns/1ps
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
