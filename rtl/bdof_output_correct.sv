@@ -17,7 +17,7 @@ module bdof_output_correct (
   logic signed [9:0]  diff_y;
   logic signed [9:0]  diff_x_q;
   logic signed [9:0]  diff_y_q;
-  logic [14:0]        average_q;
+  logic [15:0]        average_q;
   logic signed [16:0] total_q;
   logic signed [11:0] scaled;
   logic               below;
@@ -33,12 +33,12 @@ module bdof_output_correct (
   always_ff @(posedge clk) begin
     diff_x_q <= diff_x;
     diff_y_q <= diff_y;
-    average_q <= {1'b0, center[0]} + {1'b0, center[1]} + 15'd16;
+    average_q <= {2'b00, center[0]} + {2'b00, center[1]} + 16'd16;
   end
 
   // Correction
   always_ff @(posedge clk) begin
-    total_q <= 17'(motion_x * diff_x_q) + 17'(motion_y * diff_y_q) + $signed({2'b00, average_q});
+    total_q <= 17'(motion_x * diff_x_q) + 17'(motion_y * diff_y_q) + $signed({1'b0, average_q});
   end
 
   // Round and clip. The three comparisons run side by side, and a range with lo above hi gives hi.
