@@ -56,13 +56,24 @@
     "top": "bdof_tb",
     "files": [
       "model/bdof_model_pkg.sv",
+      "tb/bdof_stim_pkg.sv",
       "tb/bdof_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modes +seed=1",
+      "+test=motion_store +seed=1",
+      "+test=regs +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_csr +seed=1",
+      "+test=reset_pt +seed=1",
+      "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_sweep +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
