@@ -30,7 +30,7 @@ for target in ${CI_STEPS:-docs docs_bad function flow early floorplan floorplan_
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
-        function)      step function signoff run signoff/bdof.toml --only lock,design,bench --out build/signoff/ci-function ;;
+        function)      step function signoff run signoff/bdof.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function ;;
         flow)          step flow make place ;;
         early)         step early make early ;;
         floorplan)     step floorplan make check-floorplan ;;
