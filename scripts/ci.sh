@@ -26,10 +26,12 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad function flow early floorplan floorplan_bad}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function flow early floorplan floorplan_bad}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
+        lanes)         step lanes bash scripts/check_lanes.sh ;;
+        lanes_bad)     step lanes_bad bash -c '! REFUSED=2 bash scripts/check_lanes.sh' ;;
         function)      step function signoff run signoff/bdof.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function ;;
         flow)          step flow make place ;;
         early)         step early make early ;;
