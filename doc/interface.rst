@@ -200,6 +200,11 @@ is asserted until two ``clk`` (or ``csr_clk``) edges after it is released:
 * ``csr_rst_n``: ``reg_ack`` is low, and the access in progress is dropped.
 * ``pt_rst_n``: ``pt_out_valid`` is low.
 
+With ``test_mode`` high, each synchronized reset follows its pin directly:
+the logic behind it is in reset exactly while the pin is low, and the ready
+and valid outputs are low for that time, so a tester controls every reset
+from its pin.
+
 The pass-through has no ready, so the sender must keep ``pt_in_valid`` low
 from the assertion of ``pt_rst_n`` until the fourth rising edge of ``clk``
 after its release. A beat sent earlier may be lost.
