@@ -19,6 +19,22 @@ module bdof_reset_sync (
         end
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : held_n;
+    // Test-mode bypass built from kit cells, so that synthesis keeps it a mux. Folded into the logic
+    // behind it, the raw pin would reach every reset gate in functional mode, where test_mode = 0 can't
+    // cut it in timing.
+    logic functional;
+
+    INVx1_ASAP7_75t_L u_bypass_select (
+        .A (test_mode),
+        .Y (functional)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_in_n),
+        .B1 (functional),
+        .B2 (held_n),
+        .Y  (rst_out_n)
+    );
 
 endmodule

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-models="rtl/fakeregfile_64x64_model.sv tb/icg_cell_model.sv"
+models="rtl/fakeregfile_64x64_model.sv tb/icg_cell_model.sv tb/inv_cell_model.sv tb/ao22_cell_model.sv"
 failed=0
 
 for lanes in 2 3 4; do
