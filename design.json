@@ -73,7 +73,8 @@
       "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_sweep +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
