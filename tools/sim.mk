@@ -5,11 +5,11 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 0.7042
 
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SIM_MODELS ?= rtl/fakeregfile_64x64_model.sv tb/icg_cell_model.sv
+SIM_MODELS ?= rtl/fakeregfile_64x64_model.sv tb/icg_cell_model.sv tb/inv_cell_model.sv tb/ao22_cell_model.sv
 SIM_BENCH ?= model/bdof_model_pkg.sv tb/bdof_stim_pkg.sv tb/bdof_tb.sv
 
 # Runs: name and plusargs. The reset_min run starts from a random state.
-SIM_RUNS := workload modes motion_store regs reset_core reset_csr reset_pt reset_min reset_sweep random1 random2
+SIM_RUNS := workload modes motion_store regs reset_core reset_csr reset_pt reset_min reset_sweep random1 random2 test_mode
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_modes := +test=modes +seed=1
 SIM_ARGS_motion_store := +test=motion_store +seed=1
@@ -21,6 +21,7 @@ SIM_ARGS_reset_min := +test=reset_min +seed=3
 SIM_ARGS_reset_sweep := +test=reset_sweep +seed=1
 SIM_ARGS_random1 := +test=random +seed=1
 SIM_ARGS_random2 := +test=random +seed=2
+SIM_ARGS_test_mode := +test=test_mode +seed=1
 
 # Random start state: Poppy runs the block in two states from seed 3, Verilator fills it from seed 3
 POPPY_ARGS_reset_min := --two-state=random:3 --two-state-module bdof
@@ -64,3 +65,37 @@ sim-verilator-%: $(VERILATOR_BENCH)
 	@echo "$*: BENCH PASS"
 
 sim-verilator: $(addprefix sim-verilator-,$(SIM_RUNS))
+
+# Four-state reset check: every case starts from an unknown state. XCHECK_ARGS takes extra plusargs,
+# such as +skip=core, which leaves rst_n high and must make the check fail.
+XCHECK_CASES := core csr pt all
+XCHECK_ARGS ?=
+XCHECK_FILELIST := $(SIM_DIR)/xcheck.f
+
+.PHONY: xcheck
+
+$(XCHECK_FILELIST): design.json $(SIM_MODELS) $(SIM_RTL) tb/bdof_xcheck_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_RTL) tb/bdof_xcheck_tb.sv) > $@
+
+xcheck: $(XCHECK_FILELIST)
+	@mkdir -p $(SIM_DIR)/xcheck
+	@passed=0; failed=0; \
+	for reset in $(XCHECK_CASES); do \
+	  log=$(SIM_DIR)/xcheck/$$reset.log; \
+	  poppy sim -f $(XCHECK_FILELIST) --top bdof_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
+	    +resets=$$reset $(XCHECK_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	  if [ -z "$$result" ]; then \
+	    echo "$$reset: no result, exit $$status"; tail -n 10 $$log; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  grep '^FAIL' $$log | head -n 10; \
+	  echo "$$reset: $$result"; \
+	  passed=$$((passed + $${result%% passed*})); \
+	  case_failed=$$(echo "$$result" | sed 's/.*, \([0-9]*\) failed/\1/'); \
+	  if [ $$status -ne 0 ] && [ $$case_failed -eq 0 ]; then case_failed=1; fi; \
+	  failed=$$((failed + case_failed)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
