@@ -97,13 +97,8 @@ set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 # The core and register resets have no input delay, so only the bound below times them. The pass-through
 # reset keeps the budget of its interface.
 # Each reset is asserted asynchronously and released through its own synchronizer, so it only needs to
-# reach the synchronizers, the registers and the port gates within one clk period.
+# reach the synchronizers within one clk period. The test-mode bypass is built from kit cells, so in this
+# mode no other path leaves a reset pin.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n csr_rst_n pt_rst_n}]
 # Removal at the synchronizer's first stage is not a real hazard, because the second stage filters it.
 set_false_path -hold -from [get_ports {rst_n csr_rst_n pt_rst_n}]
-# Reset assertion drops reg_ack at once, and the register port's 4.5 ns output budget alone is longer than
-# the bound above. The host is reset with csr_rst_n and never samples reg_ack across its assertion.
-set_false_path -from [get_ports csr_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]
-# Reset assertion drops pt_out_valid at once, and the input and output budgets of the pass-through
-# already fill the whole period. The receiver two blocks away is reset with pt_rst_n as well.
-set_false_path -from [get_ports pt_rst_n] -to [get_ports {pt_out_valid pt_out_data[*]}]

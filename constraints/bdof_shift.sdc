@@ -73,3 +73,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks csr_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 # Hold is not checked from csr_clk to clk for the same reason.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+
+# Reset synchronizers in test mode
+# In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops
+# drive nothing that is used, so the removal check of their clear pins guards no function in this mode.
+# The test_mode run of the testbench checks that the logic follows the pins there.
+set_false_path -hold -from [get_ports {rst_n csr_rst_n pt_rst_n}] -to [get_pins u_rst_*/RESETN]
