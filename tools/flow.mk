@@ -9,3 +9,6 @@ SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
 # Place and route: OpenROAD-flow-scripts runs every step on laypnr, and so do the flow's own scripts.
 export OPENROAD_EXE = $(LAYPNR)
 PNR_COMMAND = $(LAYPNR) -exit -no_splash
+
+# Settings of laypnr's own that the layout scripts source ahead of each timing repair
+export REPAIR_SETTINGS_TCL = $(abspath tools/repair.tcl)
