@@ -22,19 +22,29 @@ RTL_FILES ?= $(filter-out %_model.sv,$(shell python3 -c 'import json; print(" ".
 # the command line: DFFHQx4 and DFFLQx4 have no scan twin, and clock gates come from the RTL alone.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+        WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+        SCAN_CHAIN_MAP=$(CURDIR)/$(BUILD)/scan_chains.txt
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts groute route final check-floorplan check-floorplan-bad FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def $(BUILD)/place_timing.txt
+cts: $(BUILD)/cts.def
+groute: $(BUILD)/groute.txt
+route: $(BUILD)/route.def
+final: $(BUILD)/final.def $(BUILD)/layout.png
 
 # Content of each stage's inputs
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_func.sdc
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_func.sdc constraints/bdof_synth.sdc
 INPUTS_floorplan = $(NETLIST) constraints/bdof_func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
-INPUTS_place = $(STAMPS)/floorplan.sum flow/config.mk flow/report_place.tcl
+INPUTS_place = $(STAMPS)/floorplan.sum flow/config.mk flow/report_place.tcl flow/scan_stitch.tcl
+INPUTS_cts = $(BUILD)/place.def flow/config.mk flow/cts.tcl flow/cts_post.tcl constraints/bdof_func.sdc \
+             tools/flow.mk tools/repair.tcl
+INPUTS_groute = $(BUILD)/cts.def flow/config.mk flow/groute.tcl flow/groute_post.tcl tools/repair.tcl
+INPUTS_route = $(BUILD)/groute.def $(BUILD)/groute.txt flow/config.mk flow/route_gate.tcl
+INPUTS_final = $(BUILD)/route.def flow/config.mk flow/final.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -77,9 +87,80 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.def
 	done
 	cat $(BUILD)/place_timing_704.2.txt $(BUILD)/place_timing_675.7.txt > $@
 
+# Clock tree, with the timing repair that follows it
+REPORTS := $(FLOW_WORK)/reports/asap7/bdof/base
+LOGS := $(FLOW_WORK)/logs/asap7/bdof/base
+$(STAMPS)/cts.sum: $(BUILD)/place.def
+$(BUILD)/cts.def: $(STAMPS)/cts.sum
+	rm -f $(RESULTS)/4_*
+	$(FLOW) do-cts
+	$(FLOW) 4_cts.odb.def
+	cp $(RESULTS)/4_cts.odb.def $@
+	cp $(REPORTS)/4_clock_tree.txt $(BUILD)/cts_report.txt
+	cat $(BUILD)/cts_report.txt
+
+# Global route and its repairs. The router stops on overflow, and the summary gates detailed routing.
+$(STAMPS)/groute.sum: $(BUILD)/cts.def
+$(BUILD)/groute.txt: $(STAMPS)/groute.sum
+	rm -f $(RESULTS)/5_1_* $(REPORTS)/congestion*.rpt
+	$(FLOW) do-5_1_grt
+	$(FLOW) 5_1_grt.odb.def
+	cp $(RESULTS)/5_1_grt.odb.def $(BUILD)/groute.def
+	cp $(REPORTS)/5_1_grt_timing.txt $@
+	cat $@
+$(BUILD)/groute.def: $(BUILD)/groute.txt
+
+# Detailed route, antenna check and fill cells, once global routing is close enough
+ROUTE_SETUP_MISS_PS ?= 25
+ROUTE_HOLD_MISS_PS ?= 5
+$(STAMPS)/route.sum: $(BUILD)/groute.txt
+$(BUILD)/route.def: $(STAMPS)/route.sum
+	tclsh flow/route_gate.tcl $(BUILD)/groute.txt $(ROUTE_SETUP_MISS_PS) $(ROUTE_HOLD_MISS_PS)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route*
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW) 5_route.odb.def
+	cp $(RESULTS)/5_route.odb.def $@
+
+# Final report and the merged GDS
+$(STAMPS)/final.sum: $(BUILD)/route.def
+$(BUILD)/final.def: $(STAMPS)/final.sum
+	rm -f $(RESULTS)/6_*
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.def $@
+
+# Layout picture for the README
+OPENROAD ?= openroad
+$(BUILD)/layout.png: $(BUILD)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$@ $(OPENROAD) -exit -no_splash flow/layout_image.tcl \
+	  > $(BUILD)/layout_image.log 2>&1
+
 # Floorplan targets against the placed design, and the same check seen to fail on a bad case
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --config flow/config.mk
 
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk
+
+# Sign-off's early checks (constraints, taps) on the placed design
+.PHONY: early docs docs-bad ci
+early: $(BUILD)/place.def
+	signoff run signoff/bdof.toml --early $(BUILD)/place.def --out build/signoff/early
+
+# Every documentation page parses, and the same check fails on a broken page
+docs:
+	/usr/bin/python3 scripts/check_docs.py
+
+docs-bad:
+	! /usr/bin/python3 scripts/check_docs.py tests/cases/broken_page.rst
+
+# The checks that CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+# Equivalence of the last netlist against the RTL
+include tools/eqcheck.mk
+
+# Testbench runs, the four-state reset check and the layout checks
+include tools/sim.mk
+include checks.mk

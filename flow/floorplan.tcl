@@ -57,6 +57,8 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 # Tile macro row
 # Pairs stand back to back (R0 then MY), so two pin edges face each other across every channel, and the
 # channels at both ends face the west and east edges. What width the macros leave is shared out evenly.
+# place_macro moves each macro slightly (the tile row by 0.27 um) so that its M4 pins lie on tracks.
+# With -exact they lay between tracks, and global routing stopped with no access point on any of them.
 set pair_count [expr {[llength $tiles] / 2}]
 set channel [expr {($core_width - [llength $tiles] * $macro_width) / ($pair_count + 1)}]
 set channel [expr {floor($channel / $site_width) * $site_width}]
@@ -66,9 +68,9 @@ puts [format "Floorplan: %d tile macros at y %.2f, channels %.2f um" [llength $t
 
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     set x [expr {$core_x0 + ($pair + 1) * $channel + 2 * $pair * $macro_width}]
-    place_macro -macro_name [[lindex $tiles [expr {2 * $pair}]] getName] -location [list $x $row_y] -orientation R0 -exact
+    place_macro -macro_name [[lindex $tiles [expr {2 * $pair}]] getName] -location [list $x $row_y] -orientation R0
     place_macro -macro_name [[lindex $tiles [expr {2 * $pair + 1}]] getName] \
-        -location [list [expr {$x + $macro_width}] $row_y] -orientation MY -exact
+        -location [list [expr {$x + $macro_width}] $row_y] -orientation MY
 }
 
 # Output macros
@@ -77,9 +79,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 set centre [expr {$core_x0 + round($core_width / 2 / $site_width) * $site_width}]
 set output_y [expr {$core_y0 + ceil(($pass_band + 1.0) / $row_height) * $row_height}]
 place_macro -macro_name [[lindex $outputs 0] getName] \
-    -location [list [expr {$centre - $channel / 2 - $macro_width}] $output_y] -orientation MY -exact
+    -location [list [expr {$centre - $channel / 2 - $macro_width}] $output_y] -orientation MY
 place_macro -macro_name [[lindex $outputs 1] getName] \
-    -location [list [expr {$centre + $channel / 2}] $output_y] -orientation R0 -exact
+    -location [list [expr {$centre + $channel / 2}] $output_y] -orientation R0
 
 foreach inst [concat $tiles $outputs] {
     $inst setPlacementStatus FIRM

@@ -26,17 +26,22 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function flow early floorplan floorplan_bad}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
         lanes)         step lanes bash scripts/check_lanes.sh ;;
         lanes_bad)     step lanes_bad bash -c '! REFUSED=2 bash scripts/check_lanes.sh' ;;
         function)      step function signoff run signoff/bdof.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function ;;
-        flow)          step flow make place ;;
+        xcheck)        step xcheck make xcheck ;;
+        flow)          step flow make final ;;
         early)         step early make early ;;
         floorplan)     step floorplan make check-floorplan ;;
         floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
+        layout)        step layout signoff run signoff/bdof.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions -j 8 --out build/signoff/ci-layout ;;
+        equiv)         step equiv make equiv ;;
+        checks)        step checks make -k checks ;;
+        checks_bad)    step checks_bad make -k checks-bad ;;
         *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;
     esac
 done

@@ -1,0 +1,6 @@
+# bdof final report: resistance of the top metals
+
+# The platform gives M8 and M9 no resistance, and the power grid analysis of the final report stops on that.
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
