@@ -158,6 +158,13 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
+# The whole sign-off: the layout to GDS, the sign-off command, and the project's own checks
+.PHONY: signoff
+signoff: final
+	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof
+	$(MAKE) equiv xcheck
+	$(MAKE) -k checks
+
 # Equivalence of the last netlist against the RTL
 include tools/eqcheck.mk
 
