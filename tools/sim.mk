@@ -84,13 +84,12 @@ xcheck: $(XCHECK_FILELIST)
 	for reset in $(XCHECK_CASES); do \
 	  log=$(SIM_DIR)/xcheck/$$reset.log; \
 	  poppy sim -f $(XCHECK_FILELIST) --top bdof_xcheck_tb --seed 1 --threads $(SIM_THREADS) \
-	    +resets=$$reset $(XCHECK_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
+	    +resets=$$reset $(XCHECK_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 && status=0 || status=$$?; \
 	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
 	  if [ -z "$$result" ]; then \
 	    echo "$$reset: no result, exit $$status"; tail -n 10 $$log; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  grep '^FAIL' $$log | head -n 10; \
+	  grep '^FAIL' $$log | head -n 10 || true; \
 	  echo "$$reset: $$result"; \
 	  passed=$$((passed + $${result%% passed*})); \
 	  case_failed=$$(echo "$$result" | sed 's/.*, \([0-9]*\) failed/\1/'); \
