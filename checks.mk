@@ -29,10 +29,13 @@ checks-bad: check-scan-bad check-vt-bad check-utilization-bad check-clock-bad ch
 check-scan:
 	bash scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_MAP) $(SCAN_ORDER) $(CHECKS_DIR)/scan $(SCAN_SIM_COMMAND)
 
-# Chains 7 and 9 with their lengths and polarities exchanged
+# The real chain map with chain 7 given the other polarity, so the check must fail there
 check-scan-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk -F'\t' 'BEGIN {OFS = FS} $$1 == "7" {$$6 = ($$6 == "inverting") ? "non-inverting" : "inverting"} {print}' \
+	  $(SCAN_MAP) > $(CHECKS_DIR)/bad/scan_chains_bad.txt
 	bash scripts/expect_failure.sh $(CHECKS_DIR)/bad/scan.log '^FAIL chain 7 ' \
-	  bash scripts/scan_shift.sh $(FINAL_NETLIST) tests/cases/scan_chains_swapped.txt - $(CHECKS_DIR)/bad/scan \
+	  bash scripts/scan_shift.sh $(FINAL_NETLIST) $(CHECKS_DIR)/bad/scan_chains_bad.txt - $(CHECKS_DIR)/bad/scan \
 	  $(SCAN_SIM_COMMAND)
 
 # SLVT share of the standard cells
