@@ -11,6 +11,11 @@ run           commit      stage reached    WNS (ps)    TNS (ps)    hold   overfl
 ============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 synthesis-1   5ca9721     synthesis        -88 (est)   -           -      -         -      15,757
 place-1       5ca9721     placement        -80.5       -468        -      -         -      17,755
+signoff-1     3f0dd4c*    sign-off (FAIL)  +12.7       0           -62.7  -         0      14,048
+ir-1 a        6ba1446*    GDS, drop 6.7%   +6.7 (GR)   0 (GR)      +10.0  21        0      -
+ir-1 d        6ba1446     GDS, drop 1.9%   -4.2 (GR)   -93 (GR)    +9.3   32        0      -
+place-2       6ba1446     placement        -0.7        -0.7        -      -         -      17,759
+signoff-2     6ba1446     sign-off (PASS)  +15.0       0           +8.2   -         0      14,224
 ============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -30,6 +35,22 @@ Records:
   sign-off checks.
 * bench-1.rst: the first testbench runs, the overflow they found, coverage
   and mutants.
+* route-1.rst: scan stitching, clock tree and routing to GDS.
+* signoff-1.rst: the first whole sign-off run and the fixes it called for.
+* ir-1.rst: the power grid against static IR drop.
+* signoff-2.rst: the sign-off of the base revision.
+* checks-1.rst: the project's own layout checks.
+
+place-2 is the placement of the signed-off layout: register-to-register WNS
+-0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its
+repair. GR marks figures at global route. A star marks a run whose flow settings
+differed from that commit: signoff-1 ran the RTL of 3f0dd4c through the flow
+as it stood before 6ba1446, and ir-1 a ran 6ba1446 with the earlier grid. Area from signoff-1 on is the
+standard-cell area that sign-off reports, without macros.
+
+The RTL is frozen at commit 3f0dd4c. The outline joins the limits as a die
+of 251.2 x 116.3 um and a core of 247.1 x 112.0 um, filled to 61.9% at the
+floorplan.
 
 The synthesis slack is the synthesis tool's own estimate of the layout. The
 placement area is cells and macros. The placement WNS sits on the scan enable

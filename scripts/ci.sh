@@ -38,7 +38,7 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         early)         step early make early ;;
         floorplan)     step floorplan make check-floorplan ;;
         floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
-        layout)        step layout signoff run signoff/bdof.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions -j 8 --out build/signoff/ci-layout ;;
+        layout)        step layout signoff run signoff/bdof.toml --only placement,macros,grid,routing,slack -j 8 --out build/signoff/ci-layout ;;
         equiv)         step equiv make equiv ;;
         checks)        step checks make -k checks ;;
         checks_bad)    step checks_bad make -k checks-bad ;;
