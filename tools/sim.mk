@@ -98,3 +98,84 @@ xcheck: $(XCHECK_FILELIST)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# White-box checks bound into the block: the solver's latency and the clock gates in idle stretches. Sign-off
+# builds the bench from design.json alone, so these files are compiled only here.
+PROBES_DIR ?= build/probes
+PROBES_FILES := tb/bdof_solver_probe.sv tb/bdof_gate_probe.sv
+PROBES_FILELIST := $(PROBES_DIR)/probes.f
+PROBES_VERILATOR := $(PROBES_DIR)/verilator/bdof_tb
+PROBES_MUTANT := tests/cases/solver_gate_stuck.patch
+PROBES_MUTANT_DIR := $(PROBES_DIR)/solver_gate_stuck
+
+.PHONY: probes probes-verilator probes-bad
+
+$(PROBES_FILELIST): design.json $(SIM_MODELS) $(SIM_BENCH) $(SIM_RTL) $(PROBES_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(PROBES_FILES)) > $@
+
+# A run passes when the bench passes and both checks print their result. $(1) is the log, $(2) the run.
+define probes_run_report
+@grep -qx 'BENCH PASS' $(1) || { tail -n 20 $(1); exit 1; }
+@grep -q '^solver latency: ' $(1) || { echo "$(2): the solver latency check printed no result"; exit 1; }
+@grep -q '^clock gates: ' $(1) || { echo "$(2): the clock gate check printed no result"; exit 1; }
+@grep -E '^(solver latency|clock gates): ' $(1) | sed 's/^/$(2): /'
+@grep '^FIGURE solver_latency_max' $(1) || true
+endef
+
+# Over all runs, at least one subblock was measured and every gate was seen in an idle stretch
+define probes_summary
+@cat $(1) | awk '/^FIGURE solver_latency_max / { runs++; if ($$3 > largest) largest = $$3 } \
+  END { if (runs == 0) { print "no run measured a subblock"; exit 1 } \
+        print "solver latency: largest " largest " cycles over " runs " runs with subblocks" }'
+@cat $(1) | awk '/^clock gate u_/ { gate = substr($$3, 1, length($$3) - 1); stretches[gate] += $$8 } \
+  END { for (gate in stretches) if (stretches[gate] == 0) { print "clock gate " gate " was in no idle stretch"; missing = 1 } \
+        if (length(stretches) == 0) { print "no clock gate reported"; exit 1 } \
+        if (!missing) print "clock gates: all " length(stretches) " closed in idle stretches"; exit missing }'
+endef
+
+# Poppy, four states
+probes-%: $(PROBES_FILELIST)
+	@mkdir -p $(PROBES_DIR)/logs
+	poppy sim -f $(PROBES_FILELIST) --top bdof_tb --seed 1 --threads $(SIM_THREADS) $(POPPY_ARGS_$*) \
+	  $(SIM_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) > $(PROBES_DIR)/logs/$*.log 2>&1 \
+	  || { grep -A 1 '^ERROR' $(PROBES_DIR)/logs/$*.log | head -n 20; tail -n 5 $(PROBES_DIR)/logs/$*.log; exit 1; }
+	$(call probes_run_report,$(PROBES_DIR)/logs/$*.log,$*)
+
+probes: $(addprefix probes-,$(SIM_RUNS))
+	$(call probes_summary,$(addprefix $(PROBES_DIR)/logs/,$(addsuffix .log,$(SIM_RUNS))))
+
+# Verilator, built as sign-off builds the bench. It stops at the first $error.
+$(PROBES_VERILATOR): $(PROBES_FILELIST)
+	rm -rf $(PROBES_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -j $(SIM_THREADS) --top-module bdof_tb \
+	  -f $(PROBES_FILELIST) --Mdir $(PROBES_DIR)/verilator -o bdof_tb > $(PROBES_DIR)/verilator.log 2>&1 \
+	  || { tail -n 30 $(PROBES_DIR)/verilator.log; exit 1; }
+
+probes-verilator-%: $(PROBES_VERILATOR)
+	@mkdir -p $(PROBES_DIR)/logs
+	$(PROBES_VERILATOR) $(SIM_ARGS_$*) $(VERILATOR_ARGS_$*) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(PROBES_DIR)/logs/verilator-$*.log 2>&1 || { tail -n 20 $(PROBES_DIR)/logs/verilator-$*.log; exit 1; }
+	$(call probes_run_report,$(PROBES_DIR)/logs/verilator-$*.log,$*)
+
+probes-verilator: $(addprefix probes-verilator-,$(SIM_RUNS))
+	$(call probes_summary,$(addprefix $(PROBES_DIR)/logs/verilator-,$(addsuffix .log,$(SIM_RUNS))))
+
+# Bad cases: the solver's gate held open on a patched copy of the RTL, and the latency check held to
+# 8 cycles on the real RTL. Both runs must fail with the check's own message.
+$(PROBES_MUTANT_DIR)/probes.f: $(PROBES_MUTANT) $(PROBES_FILELIST)
+	rm -rf $(PROBES_MUTANT_DIR)
+	mkdir -p $(PROBES_MUTANT_DIR)
+	cp --parents $(SIM_RTL) $(PROBES_MUTANT_DIR)
+	patch -p1 -d $(PROBES_MUTANT_DIR) < $(PROBES_MUTANT)
+	printf '%s\n' $(abspath $(SIM_MODELS) $(addprefix $(PROBES_MUTANT_DIR)/,$(SIM_RTL)) $(SIM_BENCH) $(PROBES_FILES)) > $@
+
+probes-bad: $(PROBES_MUTANT_DIR)/probes.f $(PROBES_FILELIST)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/solver_gate_stuck.log \
+	  '^ERROR: .* clock gate u_solver\.u_clock_gate open 32 cycles into an idle stretch' \
+	  poppy sim -f $(PROBES_MUTANT_DIR)/probes.f --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(SIM_ARGS_workload) +period_ns=$(SIM_PERIOD_NS)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/solver_latency_limit.log \
+	  '^ERROR: .* solver latency: subblock [0-9]+ of half [01] not stored within 8 cycles' \
+	  poppy sim -f $(PROBES_FILELIST) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(SIM_ARGS_workload) +solver_latency_limit=8 +period_ns=$(SIM_PERIOD_NS)
