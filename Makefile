@@ -165,6 +165,9 @@ signoff: final
 	$(MAKE) equiv xcheck
 	$(MAKE) -k checks
 
+# The 1.48 GHz revision
+include eco/eco148.mk
+
 # Equivalence of the last netlist against the RTL
 include tools/eqcheck.mk
 

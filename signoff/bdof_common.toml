@@ -1,0 +1,60 @@
+# Cinnamon-BDOF: scan, crossings, reserved inputs and the register file model, shared by both revisions
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64_model.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is added in the layout: flops become SDFH scan flops after the floorplan and are stitched into 16 chains after global placement, and the RTL ties scan_out low"
+
+# Register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_bridge.request", "u_csr_bridge.ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop bdof_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.acc_addr", "u_csr_bridge.acc_we", "u_csr_bridge.acc_wdata"]
+reason = "address, write flag and data are held from the request until the acknowledge returns, and the clk half uses them only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.read_hold"]
+reason = "read data stays in read_hold from the access until the next request, and the csr_clk half takes it a cycle after the synchronized acknowledge"
+
+# Resets
+# Each reset pin is asserted asynchronously and released through its own bdof_reset_sync.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.meta", "u_rst_core.held_n", "u_rst_port.meta", "u_rst_port.held_n"]
+modes = ["func"]
+reason = "decode pipe reset, asynchronous assertion, released by the core and port reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["pt_rst_n"]
+to = ["u_rst_pt.meta", "u_rst_pt.held_n"]
+modes = ["func"]
+reason = "pass-through reset, asynchronous assertion, released by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_rst_csr.meta", "u_rst_csr.held_n"]
+modes = ["func"]
+reason = "register port reset, asynchronous assertion, released by its synchronizer on csr_clk"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]",
+         "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]",
+         "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]",
+         "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "bits 63:42 of the command word are reserved and not stored"
