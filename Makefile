@@ -158,12 +158,23 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off: the layout to GDS, the sign-off command, and the project's own checks
-.PHONY: signoff
-signoff: final
-	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof
-	$(MAKE) equiv xcheck
-	$(MAKE) -k checks
+# The whole sign-off of both revisions: the layouts to GDS, the sign-off command on each, the project's own
+# checks and the hand-off views. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets
+# the release bars.
+.PHONY: signoff signoff-base signoff-eco148 own-checks
+SIGNOFF_ARGS ?=
+signoff:
+	$(MAKE) -k signoff-base signoff-eco148 own-checks handoff
+
+signoff-base: final
+	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof $(SIGNOFF_ARGS)
+
+signoff-eco148: eco148
+	signoff run signoff/bdof_eco148.toml -j 8 --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
+
+own-checks: final eco148
+	$(MAKE) -k equiv equiv-eco148 xcheck probes probes-bad checks checks-bad checks-eco148 checks-eco148-bad \
+	  check-views check-views-bad
 
 # The 1.48 GHz revision
 include eco/eco148.mk

@@ -514,7 +514,15 @@ Signals route on M2 to M7, with M1 inside the cells. M8 and M9 carry power
 only.
 
 The clock enters at the south centre. The tree uses LVT buffers with its wires
-on M5 to M7, and the trunk runs at double width and spacing. The macros' clock
+on M5 to M7. The trunk nets carry a rule of double width and spacing, but the
+router lays them at the least width and spacing as tapered wire, because on
+M5 to M7 the cuts under a wide wire would have to be as wide as the metal and
+the layers' width tables hold no double width. We kept the default width. The
+base layout's clock-pin slew is 37.5 ps at the typical corner against the
+limit of 60 ps, and its register skew 21.7 ps at SS (sign-off run 2 and the
+clock check of runs/checks-1.rst), so a wider trunk would buy nothing that a
+limit asks for. The rule stays assigned in the clock tree script, which is
+frozen with the base, and has no effect on the wires. The macros' clock
 pins hang on their own branch, about 60 ps earlier than the registers (see
 Macro paths). ``csr_clk`` enters on the west edge and drives only the
 register half of the bridge, whose flops form scan chain 15. Skew and

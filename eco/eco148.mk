@@ -39,7 +39,8 @@ $(ECO_BUILD)/round1.odb: $(ECO_STAMPS)/eco148_1.sum
 	ECO_OUT_ODB=$(abspath $@) ECO_OUT_SDC=$(abspath $(ECO_BUILD)/round1.sdc) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=round1 > $(ECO_BUILD)/round1.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/round1.log; exit 1; }
-	grep -E '^changes |^changed cells moved|^nets routed again|Number of violations' $(ECO_BUILD)/round1.log | tail -n 4
+	grep -E '^changes |^changed cells moved|^nets routed again' $(ECO_BUILD)/round1.log
+	grep 'Number of violations' $(ECO_BUILD)/round1.log | tail -n 1
 
 # Final report and the merged GDS of the last round
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/round$(ECO_ROUNDS).odb
@@ -52,14 +53,21 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/round$(ECO_ROUNDS).odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # Change lists
-# Run by hand on the routed base: each generator times the database and writes the list that its round lays.
-eco148-lists: $(BUILD)/final.def
+# Run by hand: round 0 is the sign-off's slack check of the routed base at the revision's period, and each
+# generator reads the parasitics that it extracted, times the database and writes the list that its round lays.
+.PHONY: eco148-round0
+ROUND0_OUT := build/signoff/eco148-round0
+eco148-round0: $(BUILD)/final.def $(ECO_BUILD)/design.json
+	signoff run signoff/bdof_eco148_round0.toml --only slack -j 8 --out $(ROUND0_OUT) || true
+	test -f $(ROUND0_OUT)/parasitics/SS.spef -a -f $(ROUND0_OUT)/parasitics/FF.spef
+
+eco148-lists: eco148-round0
 	@mkdir -p $(ECO_BUILD)/lists
-	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_IN_ODB=$(abspath $(BASE_ODB)) ECO_SPEF=$(abspath $(ECO_BUILD)/lists/base.spef) \
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_IN_ODB=$(abspath $(BASE_ODB)) ECO_SIGNOFF_PARASITICS=$(abspath $(ROUND0_OUT))/parasitics \
 	ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_CHANGES=$(abspath eco/eco148_round1.changes) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco148_round1.tcl RUN_LOG_NAME_STEM=lists1 \
 	  > $(ECO_BUILD)/lists/round1.log 2>&1 || { tail -n 30 $(ECO_BUILD)/lists/round1.log; exit 1; }
-	grep -E '^worst slack|^tns|^swaps' $(ECO_BUILD)/lists/round1.log
+	grep -E '^worst slack|^tns|^swaps|miss' $(ECO_BUILD)/lists/round1.log
 
 # Own checks of the revision
 # The ECO layout against the base (footprint, clock tree, macros and grid), and every layout check of the base

@@ -22,8 +22,32 @@ report_tns -digits 4
 
 # Threshold swaps
 # Only cells of the same footprint are taken, so no cell moves. A few of them are another drive strength with
-# other pin shapes, and apply.tcl routes their nets again.
-repair_timing -setup -sequence vt_swap -setup_margin $margin_ps -skip_last_gasp -match_cell_footprint
+# other pin shapes, and apply.tcl routes their nets again. The repair also gives some cells a slower flavour to
+# unload a late net. Those are taken back, because they cost slack on paths that sign-off times more
+# pessimistically than this session (the scan enable into the clock gates lost 9 ps that way).
+set speed {SL 0 L 1 R 2}
+proc flavour {master} { lindex [split $master _] end }
+
+proc vt_repair {margin_ps} {
+    global block before speed
+    repair_timing -setup -sequence vt_swap -setup_margin $margin_ps -skip_last_gasp -match_cell_footprint
+    set kept {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        set old [dict get $before $name]
+        set new [[$inst getMaster] getName]
+        if {$old ne $new && [dict get $speed [flavour $new]] > [dict get $speed [flavour $old]]} {
+            replace_cell [get_cells [list $name]] $old
+            lappend kept $name
+        }
+    }
+    if {[llength $kept] > 0} { set_dont_touch [get_cells $kept] }
+    puts "slower swaps taken back: [llength $kept]"
+}
+
+vt_repair $margin_ps
+vt_repair $margin_ps
 report_worst_slack -max -digits 4
 
 # Register bridge scan enable
@@ -42,28 +66,30 @@ proc late_enables {margin_ps} {
 }
 
 set flop_master SDFHx4_ASAP7_75t_SL
-set late [late_enables $margin_ps]
-puts "scan enable pins that miss: [llength $late]"
-foreach pin $late {
-    set cell [$pin instance]
-    if {[get_property $cell ref_name] ne $flop_master} { replace_cell $cell $flop_master }
-}
-
 set moves {}
-set late [late_enables $margin_ps]
-puts "scan enable pins that still miss: [llength $late]"
-foreach pin $late {
-    set net [get_nets -of_objects $pin]
-    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {![string match BUF* [get_property $driver ref_name]]} continue
-    set upstream [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/A]]]
-    disconnect_pin [get_full_name $net] $pin
-    connect_pin $upstream $pin
-    lappend moves [list [get_full_name [$pin instance]] SE [get_full_name $net] $upstream]
+foreach pass {1 2} {
+    set late [late_enables $margin_ps]
+    puts "pass $pass: scan enable pins that miss: [llength $late]"
+    foreach pin $late {
+        set cell [$pin instance]
+        if {[get_property $cell ref_name] ne $flop_master} { replace_cell $cell $flop_master }
+    }
+
+    set late [late_enables $margin_ps]
+    puts "pass $pass: scan enable pins that still miss: [llength $late]"
+    foreach pin $late {
+        set net [get_nets -of_objects $pin]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        if {![string match BUF* [get_property $driver ref_name]]} continue
+        set upstream [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/A]]]
+        disconnect_pin [get_full_name $net] $pin
+        connect_pin $upstream $pin
+        lappend moves [list [get_full_name [$pin instance]] SE [get_full_name $net] $upstream]
+    }
 }
 
 # Threshold swaps again, for the paths that the new flops' clock pins moved
-repair_timing -setup -sequence vt_swap -setup_margin $margin_ps -skip_last_gasp -match_cell_footprint
+vt_repair $margin_ps
 
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

@@ -31,3 +31,27 @@ compare with ``scan_en`` held at 0; 2,342 of 49,273 RTL compare points rest
 on 20,000 random cycles rather than a proof (the correlation array's lane
 sums); the DRC deck ran on 60 of the die's 300 windows; 36,210 markers lie in
 rules that stock blocks break too and are not judged.
+
+Worst paths
+-----------
+
+The five worst setup paths at SS in functional mode, and the worst hold path
+at FF, from the run's timing reports::
+
+    setup, func, SS
+    +15.0 ps  scan_en -> u_csr_bridge.acc_we/SE
+    +15.0 ps  scan_en -> u_csr_bridge.acc_wdata[11]/SE
+    +15.1 ps  scan_en -> u_csr_bridge.acc_wdata[3]/SE
+    +15.1 ps  scan_en -> u_csr_bridge.acc_wdata[23]/SE
+    +15.2 ps  scan_en -> u_csr_bridge.acc_wdata[21]/SE
+
+    setup, shift, SS
+    +132.0 ps  u_csr_bridge.acc_addr[6]/QN -> u_csr.blocks[2]/D
+
+    hold, func and shift, FF
+    +8.2 ps  u_corr.prod_ab_q[3][4]/QN -> u_corr.prod_ab_q[2][4]/SI
+
+The functional paths are the scan enable's crossing bound into the register
+bridge's csr_clk flops, which eco148-0.rst explains. The worst
+register-to-register path at SS has +22.8 ps (``u_solver.recip_q[2]`` to
+``u_solver.y_low_q[28]``).

@@ -26,7 +26,7 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad probes probes_bad eco eco_layout eco_equiv eco_checks eco_checks_bad}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
@@ -42,6 +42,13 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         equiv)         step equiv make equiv ;;
         checks)        step checks make -k checks ;;
         checks_bad)    step checks_bad make -k checks-bad ;;
+        probes)        step probes make probes ;;
+        probes_bad)    step probes_bad make probes-bad ;;
+        eco)           step eco make eco148 ;;
+        eco_layout)    step eco_layout signoff run signoff/bdof_eco148.toml --only frozen,routing,slack -j 8 --out build/signoff/ci-eco148 ;;
+        eco_equiv)     step eco_equiv make equiv-eco148 ;;
+        eco_checks)    step eco_checks make -k checks-eco148 ;;
+        eco_checks_bad) step eco_checks_bad make -k checks-eco148-bad ;;
         *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;
     esac
 done
