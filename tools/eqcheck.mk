@@ -12,20 +12,31 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asa
 
 INPUTS_equiv = $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
 
-.PHONY: equiv
+.PHONY: equiv equiv-eco148
 equiv: $(BUILD)/equiv.txt
+equiv-eco148: $(ECO_BUILD)/equiv.txt
 
 # The scan outputs leave the reference and a copy of the netlist, and scan_en is held low, so the
-# functional logic is compared. With two clocks the pulse rule is off.
+# functional logic is compared. With two clocks the pulse rule is off. $(1) is the run folder, $(2) the netlist.
+define equiv_run
+rm -rf $(1)
+mkdir -p $(1)/in
+$(GATESYN) ref --top bdof --ignore-assertions $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+python3 tools/strip_port.py scan_out < $(2) > $(1)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; \
+  tail -n 5 equiv.log; echo "eqcheck exit $$status"; test $$status -eq 0
+endef
+
 $(STAMPS)/equiv.sum: $(BUILD)/final.def
 $(BUILD)/equiv.txt: $(STAMPS)/equiv.sum
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top bdof --ignore-assertions $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	python3 tools/strip_port.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  tail -n 5 equiv.log; echo "eqcheck exit $$status"; test $$status -eq 0
+	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	tail -n 5 $(EQUIV_DIR)/equiv.log > $@
+
+# The last ECO round's netlist against the frozen RTL, with the same job
+EQUIV_ECO_DIR = $(shell readlink -m $(ECO_BUILD))/equiv
+$(ECO_BUILD)/equiv.txt: $(ECO_BUILD)/final.def $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
+	$(call equiv_run,$(EQUIV_ECO_DIR),$(ECO_RESULTS)/6_final.v)
+	tail -n 5 $(EQUIV_ECO_DIR)/equiv.log > $@
