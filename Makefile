@@ -179,6 +179,9 @@ own-checks: final eco148
 # The 1.48 GHz revision
 include eco/eco148.mk
 
+# Placement picture for the README
+include images.mk
+
 # Equivalence of the last netlist against the RTL
 include tools/eqcheck.mk
 
