@@ -182,6 +182,9 @@ include eco/eco148.mk
 # Placement picture for the README
 include images.mk
 
+# Hand-off views of both revisions and their check
+include handoff.mk
+
 # Equivalence of the last netlist against the RTL
 include tools/eqcheck.mk
 
