@@ -7,7 +7,9 @@ if {[info exists ::env(CLK_PERIOD_PS)]} {
     set clk_period 704.2
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+# Setup uncertainty is 3% of the period, and never under the 21.1 ps of the base period, which the limits
+# hold both revisions to. At 675.7 ps that is 3.1%.
+set_clock_uncertainty -setup [expr {max(0.03 * $clk_period, 21.1)}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Register port clock
