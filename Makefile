@@ -63,7 +63,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 # Floorplan: the flow starts from the netlist and the functional constraints.
 $(STAMPS)/floorplan.sum: $(NETLIST)
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/groute.sum $(STAMPS)/route.sum $(STAMPS)/final.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/bdof_func.sdc $(RESULTS)/1_2_yosys.sdc
