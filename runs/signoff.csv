@@ -15,3 +15,19 @@ bdof,setup_slack_ns,0.01503
 bdof,synth_cells,78377
 bdof,timed_endpoints,80195
 bdof,wire_length_um,595203
+bdof_eco148,bench_block_cycles,64
+bdof_eco148,bench_lanes,4
+bdof_eco148,block_rate,256
+bdof_eco148,cell_area_um2,14225.6
+bdof_eco148,core_area_um2,27688
+bdof_eco148,die_area_um2,29219.9
+bdof_eco148,excepted_endpoints,794
+bdof_eco148,exceptions,14
+bdof_eco148,hold_slack_ns,0.004863
+bdof_eco148,max_delays_ns,0.6757
+bdof_eco148,period_ns,0.6757
+bdof_eco148,power_mw,237.624
+bdof_eco148,setup_slack_ns,0.001955
+bdof_eco148,synth_cells,78377
+bdof_eco148,timed_endpoints,80195
+bdof_eco148,wire_length_um,595441
