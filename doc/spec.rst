@@ -320,7 +320,9 @@ Timing budgets
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast (FF) corners, with 5% OCV, a setup uncertainty of 3% of the period
-and a hold uncertainty of 8 ps.
+and a hold uncertainty of 8 ps. The limits hold both revisions to a setup
+uncertainty of at least 21.1 ps, 3% of the base period, so the ECO revision
+takes 21.1 ps (3.1% of its period) and not 20.3 ps.
 
 Register stage
 ~~~~~~~~~~~~~~
@@ -334,12 +336,12 @@ the LVT logic of a stage may take (T - U - 24) / 1.05 - 73 - 10:
 item                         base          ``eco148``
 ===========================  ============  ============
 period                       704.2 ps      675.7 ps
-setup uncertainty (3%)       21.1 ps       20.3 ps
+setup uncertainty            21.1 ps       21.1 ps
 flop setup                   24 ps         24 ps
-after the launch derate      627.7 ps      601.3 ps
+after the launch derate      627.7 ps      600.6 ps
 clock to output              73 ps         73 ps
 unshared clock OCV           10 ps         10 ps
-logic budget                 544.7 ps      518.3 ps
+logic budget                 544.7 ps      517.6 ps
 ===========================  ============  ============
 
 We round the 518 ps down and pipeline the RTL for about 515 ps of LVT logic
@@ -362,17 +364,18 @@ own that arrives about 60 ps ahead of the registers. The read path gains those
 60 ps, and the macro's input hold of 55 ps (50 ps before the derate) is met
 by the skew and not by thousands of hold buffers. The write and address paths
 into the macros lose the same 60 ps. With the macro's 55 ps setup they still
-have (675.7 - 20.3 - 55) / 1.05 - 73 - 10 - 60, about 430 ps, at the ECO
+have (675.7 - 21.1 - 55) / 1.05 - 73 - 10 - 60, about 428 ps, at the ECO
 period.
 
 Margin for the ECO
 ~~~~~~~~~~~~~~~~~~
 
-The 1.48 GHz period takes 27.6 ps from every register-to-register slack
-(28.5 ps of period less 0.9 ps of uncertainty). The base flow therefore
-repairs setup with a margin of 35 ps, which leaves about 7 ps on a repaired
-endpoint at 675.7 ps. The ECO then starts from few violators. With a margin of
-25 ps every repaired endpoint would fail by up to 2.6 ps.
+The 1.48 GHz period takes 28.5 ps from every register-to-register slack, since
+the uncertainty stays at 21.1 ps. The base flow therefore repairs setup with a
+margin of 35 ps, which leaves about 6.5 ps on a repaired endpoint at 675.7 ps.
+The ECO then starts from few violators. With a margin of 25 ps every repaired
+endpoint would fail by up to 3.5 ps. At sign-off the routed base missed the
+ECO period on 27 endpoints by at most 4.9 ps (runs/eco148-0.rst).
 
 Ports
 ~~~~~
@@ -556,3 +559,10 @@ LVT is the main flavour, for flops and clock buffers too, and RVT may recover
 leakage. The 8% between the two SLVT caps is more than the 3% footprint, so
 the footprint limits the ECO, and the 35 ps repair margin is what keeps its
 work small.
+
+The revision closed in one round (runs/eco148-1.rst). It gave 94 cells their
+SLVT or LVT twin, 39 cells another cell of the same footprint (among them the
+register bridge's csr_clk scan flops whose scan enable misses its bound, as
+SLVT x4 flops, which have the shortest scan enable setup), and moved six scan
+enable pins off a repeating buffer, 133 cells or 0.14% of the base's in all,
+with no cell added.

@@ -16,6 +16,8 @@ ir-1 a        6ba1446*    GDS, drop 6.7%   +6.7 (GR)   0 (GR)      +10.0  21    
 ir-1 d        6ba1446     GDS, drop 1.9%   -4.2 (GR)   -93 (GR)    +9.3   32        0      -
 place-2       6ba1446     placement        -0.7        -0.7        -      -         -      17,759
 signoff-2     6ba1446     sign-off (PASS)  +15.0       0           +8.2   -         0      14,224
+eco148-0      6ba1446     slack at 675.7   -4.9        -37.4       +8.2   -         -      -
+eco148-1      785759a     slack, routing   +2.2        0           +4.9   -         0      -
 ============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -40,10 +42,14 @@ Records:
 * ir-1.rst: the power grid against static IR drop.
 * signoff-2.rst: the sign-off of the base revision.
 * checks-1.rst: the project's own layout checks.
+* eco148-0.rst: the routed base timed at 675.7 ps, before any ECO round.
+* eco148-1.rst: the first ECO round and the sign-off of eco148.
+* handoff-1.rst: the hand-off views of the base and their check.
+* release-1.0.rst: the release run of both revisions from a clean checkout.
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its
-repair. GR marks figures at global route. A star marks a run whose flow settings
+repair. eco148 rows are against 675.7 ps. GR marks figures at global route. A star marks a run whose flow settings
 differed from that commit: signoff-1 ran the RTL of 3f0dd4c through the flow
 as it stood before 6ba1446, and ir-1 a ran 6ba1446 with the earlier grid. Area from signoff-1 on is the
 standard-cell area that sign-off reports, without macros.
