@@ -18,6 +18,8 @@ place-2       6ba1446     placement        -0.7        -0.7        -      -     
 signoff-2     6ba1446     sign-off (PASS)  +15.0       0           +8.2   -         0      14,224
 eco148-0      6ba1446     slack at 675.7   -4.9        -37.4       +8.2   -         -      -
 eco148-1      785759a     slack, routing   +2.2        0           +4.9   -         0      -
+release-1.0   c1dca6a     base (PASS)      +15.0       0           +8.2   -         0      14,224
+release-1.0   c1dca6a     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
 ============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
