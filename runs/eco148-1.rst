@@ -111,7 +111,7 @@ needed.
 The frozen check compared the layout with the base's routed DEF and found the
 logic, pins, pin order, outline and clock tree unchanged. The project's ECO
 check counts 133 changed cells (0.14%), an unchanged clock tree and unchanged
-macros and supply wiring, and the SLVT share is 25.9%. eqcheck proved the
-netlist of the first list equal to the frozen RTL (EQUIVALENT, with scan_en
-held low as for the base). The whole sign-off of the final list is the
+macros and supply wiring, and the SLVT share is 25.9%. The equivalence check proved the
+netlists of both lists equal to the frozen RTL (EQUIVALENT, with scan_en held
+low as for the base), the final one again in the release run. The whole sign-off of the final list is the
 release run (release-1.0.rst).

@@ -58,7 +58,7 @@ Own checks
 Every own check passed on both layouts, and every bad case failed with its
 expected line:
 
-* eqcheck of each final netlist against the RTL: EQUIVALENT (exit 0), twice.
+* The equivalence check of each final netlist against the RTL: EQUIVALENT (exit 0), twice.
 * Four-state reset check: 600 checks passed.
 * Checks inside the block: the solver's latency at most 9 cycles over the 11
   runs with subblocks, and all 14 clock gates closed in idle stretches. The

@@ -70,7 +70,7 @@ the timing of the database before it and laid on a copy by `eco/apply.tcl`,
 which routes what changed. Slack is sign-off's, in functional mode (shift
 mode has over 100 ps at every corner in both rounds).
 
-| round | setup WNS SS / TT / FF | setup TNS SS | failing | hold WNS SS / TT / FF | footprint | SLVT | eqcheck | sign-off |
+| round | setup WNS SS / TT / FF | setup TNS SS | failing | hold WNS SS / TT / FF | footprint | SLVT | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|
 | 0 (base at 675.7 ps) | -4.9 / +103.2 / +147.9 ps | -37.4 ps | 27 | +21.4 / +13.7 / +8.2 ps | 0 | 25.8% | EQUIVALENT | slack fails (eco148-0) |
 | 1 | +2.2 / +106.9 / +147.2 ps | 0 | 0 | +16.4 / +8.6 / +4.9 ps | 0.14% (133 cells) | 25.9% | EQUIVALENT | PASS (release-1.0) |
