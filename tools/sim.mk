@@ -99,10 +99,11 @@ xcheck: $(XCHECK_FILELIST)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# White-box checks bound into the block: the solver's latency and the clock gates in idle stretches. Sign-off
-# builds the bench from design.json alone, so these files are compiled only here.
+# White-box checks bound into the block: the latency from the correlation array's last row to the motion
+# store, the solver's own latency and the clock gates in idle stretches. Sign-off builds the bench from
+# design.json alone, so these files are compiled only here.
 PROBES_DIR ?= build/probes
-PROBES_FILES := tb/bdof_solver_probe.sv tb/bdof_gate_probe.sv
+PROBES_FILES := tb/bdof_corr_probe.sv tb/bdof_solver_probe.sv tb/bdof_gate_probe.sv
 PROBES_FILELIST := $(PROBES_DIR)/probes.f
 PROBES_VERILATOR := $(PROBES_DIR)/verilator/bdof_tb
 PROBES_MUTANT := tests/cases/solver_gate_stuck.patch
@@ -114,17 +115,21 @@ $(PROBES_FILELIST): design.json $(SIM_MODELS) $(SIM_BENCH) $(SIM_RTL) $(PROBES_F
 	@mkdir -p $(@D)
 	printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(PROBES_FILES)) > $@
 
-# A run passes when the bench passes and both checks print their result. $(1) is the log, $(2) the run.
+# A run passes when the bench passes and every check prints its result. $(1) is the log, $(2) the run.
 define probes_run_report
 @grep -qx 'BENCH PASS' $(1) || { tail -n 20 $(1); exit 1; }
+@grep -q '^corr to motion latency: ' $(1) || { echo "$(2): the corr to motion latency check printed no result"; exit 1; }
 @grep -q '^solver latency: ' $(1) || { echo "$(2): the solver latency check printed no result"; exit 1; }
 @grep -q '^clock gates: ' $(1) || { echo "$(2): the clock gate check printed no result"; exit 1; }
-@grep -E '^(solver latency|clock gates): ' $(1) | sed 's/^/$(2): /'
-@grep '^FIGURE solver_latency_max' $(1) || true
+@grep -E '^(corr to motion latency|solver latency|clock gates): ' $(1) | sed 's/^/$(2): /'
+@grep -E '^FIGURE (corr_to_motion|solver)_latency_max' $(1) || true
 endef
 
-# Over all runs, at least one subblock was measured and every gate was seen in an idle stretch
+# Over all runs, both latencies were measured on some subblock and every gate was seen in an idle stretch
 define probes_summary
+@cat $(1) | awk '/^FIGURE corr_to_motion_latency_max / { runs++; if ($$3 > largest) largest = $$3 } \
+  END { if (runs == 0) { print "no run measured a subblock from its last row"; exit 1 } \
+        print "corr to motion latency: largest " largest " cycles over " runs " runs with subblocks" }'
 @cat $(1) | awk '/^FIGURE solver_latency_max / { runs++; if ($$3 > largest) largest = $$3 } \
   END { if (runs == 0) { print "no run measured a subblock"; exit 1 } \
         print "solver latency: largest " largest " cycles over " runs " runs with subblocks" }'
@@ -161,8 +166,9 @@ probes-verilator-%: $(PROBES_VERILATOR)
 probes-verilator: $(addprefix probes-verilator-,$(SIM_RUNS))
 	$(call probes_summary,$(addprefix $(PROBES_DIR)/logs/verilator-,$(addsuffix .log,$(SIM_RUNS))))
 
-# Bad cases: the solver's gate held open on a patched copy of the RTL, and the latency check held to
-# 8 cycles on the real RTL. Both runs must fail with the check's own message.
+# Bad cases: the solver's gate held open on a patched copy of the RTL, and on the real RTL the solver
+# check held to 8 cycles and the corr to motion check to 12. Every run must fail with the check's own
+# message.
 $(PROBES_MUTANT_DIR)/probes.f: $(PROBES_MUTANT) $(PROBES_FILELIST)
 	rm -rf $(PROBES_MUTANT_DIR)
 	mkdir -p $(PROBES_MUTANT_DIR)
@@ -179,3 +185,7 @@ probes-bad: $(PROBES_MUTANT_DIR)/probes.f $(PROBES_FILELIST)
 	  '^ERROR: .* solver latency: subblock [0-9]+ of half [01] not stored within 8 cycles' \
 	  poppy sim -f $(PROBES_FILELIST) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
 	  $(SIM_ARGS_workload) +solver_latency_limit=8 +period_ns=$(SIM_PERIOD_NS)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/corr_to_motion_latency_limit.log \
+	  '^ERROR: .* corr to motion latency: subblock [0-9]+ of half [01] not stored within 12 cycles of its last row' \
+	  poppy sim -f $(PROBES_FILELIST) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(SIM_ARGS_workload) +corr_to_motion_latency_limit=12 +period_ns=$(SIM_PERIOD_NS)
