@@ -1,6 +1,6 @@
 # Cinnamon-BDOF functional mode (times in ps, loads in fF)
 
-# Core clock: 704.2 ps for the base revision, 675.7 ps for eco148
+# Core clock: 704.2 ps for the base revision, 675.7 ps for eco148, 657.9 ps for eco152
 if {[info exists ::env(CLK_PERIOD_PS)]} {
     set clk_period $::env(CLK_PERIOD_PS)
 } elseif {![info exists clk_period]} {
@@ -8,7 +8,7 @@ if {[info exists ::env(CLK_PERIOD_PS)]} {
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 # Setup uncertainty is 3% of the period, and never under the 21.1 ps of the base period, which the limits
-# hold both revisions to. At 675.7 ps that is 3.1%.
+# hold every revision to. At 657.9 ps that is 3.2%.
 set_clock_uncertainty -setup [expr {max(0.03 * $clk_period, 21.1)}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,6 +26,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # Test mode is low in functional use, so each synchronized reset comes from its synchronizer and no path
 # runs from the test pin through the reset bypass into the resets and ready or acknowledge outputs.
 set_case_analysis 0 [get_ports test_mode]
+
+# The flow leaves the scan enable free (BDOF_SCAN_EN_FREE), so that it also times and repairs the scan paths.
+if {![info exists ::env(BDOF_SCAN_EN_FREE)]} {
+    # Functional use holds the scan enable low. Shift mode times its own paths at the test clocks.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -67,8 +73,7 @@ set_output_delay {*}$csr -max [expr {0.45 * $csr_period}] $csr_outputs
 set_output_delay {*}$csr -min 0 $csr_outputs
 
 # Scan ports
-# The scan enable stays free here, so that the flow times and repairs the shift paths too. Chain 15 runs
-# on csr_clk and the other fifteen on clk.
+# Chain 15 runs on csr_clk and the other fifteen on clk.
 set scan_core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                                  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
                                  scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
