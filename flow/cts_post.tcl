@@ -187,8 +187,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Trunk rule
-# Nets that drive only tree cells get double width and spacing on M5 to M7. The router has been seen to
-# write every such segment as a taper at default width, so the rule holds only where it honours it.
+# Nets that drive only tree cells get double width and spacing on M5 to M7. The router writes every such
+# segment as a taper at default width, so the trunk is not wider in the layout. The rule stays because the
+# routed base depends on it: without it the same inputs route to another layout (164,410 components
+# against 165,816), and the frozen base must rebuild bit for bit.
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 set trunks 0
 foreach net [$block getNets] {
