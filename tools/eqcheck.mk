@@ -12,9 +12,10 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asa
 
 INPUTS_equiv = $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
 
-.PHONY: equiv equiv-eco148
+.PHONY: equiv equiv-eco148 equiv-eco152
 equiv: $(BUILD)/equiv.txt
 equiv-eco148: $(ECO_BUILD)/equiv.txt
+equiv-eco152: $(ECO152_BUILD)/equiv.txt
 
 # The scan outputs leave the reference and a copy of the netlist, and scan_en is held low, so the
 # functional logic is compared. With two clocks the pulse rule is off. $(1) is the run folder, $(2) the netlist.
@@ -35,8 +36,18 @@ $(BUILD)/equiv.txt: $(STAMPS)/equiv.sum
 	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_NETLIST))
 	tail -n 5 $(EQUIV_DIR)/equiv.log > $@
 
-# The last ECO round's netlist against the frozen RTL, with the same job
+# The last ECO round's netlist of each revision against the frozen RTL, with the same job
 EQUIV_ECO_DIR = $(shell readlink -m $(ECO_BUILD))/equiv
 $(ECO_BUILD)/equiv.txt: $(ECO_BUILD)/final.def $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
 	$(call equiv_run,$(EQUIV_ECO_DIR),$(ECO_RESULTS)/6_final.v)
 	tail -n 5 $(EQUIV_ECO_DIR)/equiv.log > $@
+
+EQUIV_ECO152_DIR = $(shell readlink -m $(ECO152_BUILD))/equiv
+$(ECO152_BUILD)/equiv.txt: $(ECO152_BUILD)/final.def $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
+	$(call equiv_run,$(EQUIV_ECO152_DIR),$(ECO152_RESULTS)/6_final.v)
+	tail -n 5 $(EQUIV_ECO152_DIR)/equiv.log > $@
+
+# Each eco152 round's netlist, for the round records
+$(ECO152_BUILD)/equiv_round%.txt: $(ECO152_BUILD)/round%.v $(RTL_FILES) tools/eqcheck.mk tools/eqcheck.yaml
+	$(call equiv_run,$(EQUIV_ECO152_DIR)_round$*,$<)
+	tail -n 5 $(EQUIV_ECO152_DIR)_round$*/equiv.log > $@

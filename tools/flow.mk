@@ -12,3 +12,6 @@ PNR_COMMAND = $(LAYPNR) -exit -no_splash
 
 # Settings of laypnr's own that the layout scripts source ahead of each timing repair
 export REPAIR_SETTINGS_TCL = $(abspath tools/repair.tcl)
+
+# Settings of laypnr's own that the change-list generators source ahead of their repair
+export ECO_REPAIR_SETTINGS_TCL = $(abspath tools/eco_repair.tcl)
