@@ -160,13 +160,13 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of both revisions: the layouts to GDS, the sign-off command on each, the project's own
-# checks and the hand-off views. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets
-# the release bars.
-.PHONY: signoff signoff-base signoff-eco148 own-checks
+# The whole sign-off of the three revisions: the layouts to GDS, the sign-off command on each, the project's
+# own checks and the hand-off views. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release
+# sets the release bars.
+.PHONY: signoff signoff-base signoff-eco148 signoff-eco152 own-checks
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) -k signoff-base signoff-eco148 own-checks handoff
+	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 own-checks handoff
 
 signoff-base: final
 	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof $(SIGNOFF_ARGS)
@@ -174,12 +174,18 @@ signoff-base: final
 signoff-eco148: eco148
 	signoff run signoff/bdof_eco148.toml -j 8 --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
 
-own-checks: final eco148
-	$(MAKE) -k equiv equiv-eco148 xcheck probes probes-bad checks checks-bad checks-eco148 checks-eco148-bad \
-	  check-views check-views-bad
+signoff-eco152: eco152
+	signoff run signoff/bdof_eco152.toml -j 8 --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
+
+own-checks: final eco148 eco152
+	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \
+	  checks-eco148-bad checks-eco152 check-views check-views-bad
 
 # The 1.48 GHz revision
 include eco/eco148.mk
+
+# The 1.52 GHz revision
+include eco/eco152.mk
 
 # Placement picture for the README
 include images.mk

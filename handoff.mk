@@ -1,11 +1,13 @@
 # Hand-off views of each revision for chip integration, and the check of the views against their layout
 
 # Revisions
-HANDOFF_REVISIONS := base eco148
+HANDOFF_REVISIONS := base eco148 eco152
 HANDOFF_RESULTS_base := build/bdof/flow/results/asap7/bdof/base
 HANDOFF_PERIOD_base := 704.2
 HANDOFF_RESULTS_eco148 := build/eco148/flow/results/asap7/bdof/eco148
 HANDOFF_PERIOD_eco148 := 675.7
+HANDOFF_RESULTS_eco152 := build/eco152/flow/results/asap7/bdof/eco152
+HANDOFF_PERIOD_eco152 := 657.9
 
 HANDOFF_REVISION ?= base
 HANDOFF_RESULTS := $(HANDOFF_RESULTS_$(HANDOFF_REVISION))
