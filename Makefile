@@ -52,14 +52,12 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis
-# Synthesis and the flow time the scan enable free in the functional constraints, so that they also work on
-# the scan paths. Sign-off holds it low there.
 $(STAMPS)/synth.sum: $(RTL_FILES)
 $(NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	BDOF_SCAN_EN_FREE=1 $(SYNTH_COMMAND) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	$(SYNTH_COMMAND) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
 	tail -n 4 $(SYNTH_DIR)/synth.log
 
 # Floorplan: the flow starts from the netlist and the functional constraints.

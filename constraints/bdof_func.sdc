@@ -27,12 +27,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # runs from the test pin through the reset bypass into the resets and ready or acknowledge outputs.
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow leaves the scan enable free (BDOF_SCAN_EN_FREE), so that it also times and repairs the scan paths.
-if {![info exists ::env(BDOF_SCAN_EN_FREE)]} {
-    # Functional use holds the scan enable low. Shift mode times its own paths at the test clocks.
-    set_case_analysis 0 [get_ports scan_en]
-}
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,7 +67,8 @@ set_output_delay {*}$csr -max [expr {0.45 * $csr_period}] $csr_outputs
 set_output_delay {*}$csr -min 0 $csr_outputs
 
 # Scan ports
-# Chain 15 runs on csr_clk and the other fifteen on clk.
+# The scan enable stays free here, so that the flow times and repairs the shift paths too. Chain 15 runs
+# on csr_clk and the other fifteen on clk.
 set scan_core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                                  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
                                  scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

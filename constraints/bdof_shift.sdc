@@ -7,7 +7,9 @@ create_clock -name csr_clk -period $shift_period [get_ports csr_clk]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks {clk csr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
 
-# Test state
+# Shift state
+# Shift holds the scan enable high, so every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 # Test mode stays high throughout test, so each synchronized reset follows its reset pin.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -49,14 +51,6 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $port_delay $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# Scan enable
-# The scan enable is free here, so that this mode times its paths into every scan flop and clock gate. The
-# tester switches it against each chain's own clock, so it is timed against both clocks.
-set_input_delay {*}$core_clock -max $port_delay [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$csr_clock -max $port_delay -add_delay [get_ports scan_en]
-set_input_delay {*}$csr_clock -min 0 -add_delay [get_ports scan_en]
-
 # Register port clock ports, with scan chain 15
 set csr_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[15] csr_rst_n}]
 set csr_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
@@ -79,11 +73,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks csr_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 # Hold is not checked from csr_clk to clk for the same reason.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
-# The scan enable reaches each flop against that flop's own clock (above), so its start on clk into the
-# csr_clk flops is no crossing that the tester makes.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks csr_clk]
-# Nor is its start on csr_clk into the clk flops and gates.
-set_false_path -from [get_clocks csr_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Reset synchronizers in test mode
 # In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops

@@ -6,8 +6,6 @@ export DESIGN_NAME = bdof
 export DESIGN_NICKNAME = bdof
 export PLATFORM = asap7
 export SDC_FILE = $(BDOF_ROOT)/constraints/bdof_func.sdc
-# The scan enable stays free in the functional constraints, so that every repair also covers the scan paths.
-export BDOF_SCAN_EN_FREE = 1
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export NUM_CORES = 8
 
