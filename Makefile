@@ -158,13 +158,13 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the three revisions: the layouts to GDS, the sign-off command on each, the project's
-# own checks and the hand-off views. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release
-# sets the release bars.
-.PHONY: signoff signoff-base signoff-eco148 signoff-eco152 own-checks
+# The whole sign-off of the three revisions: the layouts to GDS, the sign-off command on each, eco152's slack
+# at its target, the project's own checks and the hand-off views. Every part runs even when an earlier one
+# fails. SIGNOFF_ARGS=--release sets the release bars.
+.PHONY: signoff signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 own-checks handoff
+	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks handoff
 
 signoff-base: final
 	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof $(SIGNOFF_ARGS)
@@ -174,6 +174,10 @@ signoff-eco148: eco148
 
 signoff-eco152: eco152
 	signoff run signoff/bdof_eco152.toml -j 8 --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
+
+# eco152 at its 1.52 GHz target, whose setup miss is listed in tb/pending
+signoff-eco152-target: eco152
+	signoff run signoff/bdof_eco152_target.toml --only slack -j 8 --out build/signoff/bdof_eco152_target
 
 own-checks: final eco148 eco152
 	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \

@@ -51,6 +51,26 @@ while {[gets $list_file line] >= 0} {
             connect_pin $new_net [get_pins [list $name/$pin]]
             lappend rewired $old_net $new_net
         }
+        net {
+            lassign $line kind name
+            if {[$block findNet $name] ne "NULL"} { error "apply: net $name exists" }
+            make_net $name
+            lappend rewired $name
+        }
+        add {
+            lassign $line kind name master x y
+            if {[$block findInst $name] ne "NULL"} { error "apply: instance $name exists" }
+            make_instance $name [lindex [get_lib_cells */$master] 0]
+            set inst [$block findInst $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend reshaped $inst
+        }
+        connect {
+            lassign $line kind name pin net
+            connect_pin $net [get_pins [list $name/$pin]]
+            lappend rewired $net
+        }
         default { error "apply: unknown change: $line" }
     }
 }

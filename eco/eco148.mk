@@ -67,7 +67,7 @@ eco148-lists: eco148-round0
 	ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_CHANGES=$(abspath eco/eco148_round1.changes) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco148_round1.tcl RUN_LOG_NAME_STEM=lists1 \
 	  > $(ECO_BUILD)/lists/round1.log 2>&1 || { tail -n 30 $(ECO_BUILD)/lists/round1.log; exit 1; }
-	grep -E '^worst slack|^tns|^swaps|miss' $(ECO_BUILD)/lists/round1.log
+	grep -E '^worst slack|^tns|^added|miss' $(ECO_BUILD)/lists/round1.log
 
 # Own checks of the revision
 # The ECO layout against the base (footprint, clock tree, macros and grid), and every layout check of the base

@@ -132,9 +132,9 @@ swap remap15223 AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
 swap rebuffer15523 INVx1_ASAP7_75t_R INVxp33_ASAP7_75t_SL
 swap rebuffer15551 INVx1_ASAP7_75t_R INVxp33_ASAP7_75t_L
 swap rebuffer20461 INVx1_ASAP7_75t_R INVxp67_ASAP7_75t_L
-move {u_csr_bridge.acc_addr[1]$_DFFE_PP_} SE net19564 net23572
-move {u_csr_bridge.acc_addr[3]$_DFFE_PP_} SE net19560 net23574
-move {u_csr_bridge.acc_addr[4]$_DFFE_PP_} SE net19575 net23567
-move {u_csr_bridge.acc_addr[5]$_DFFE_PP_} SE net19575 net23567
-move {u_csr_bridge.acc_addr[6]$_DFFE_PP_} SE net19547 net23567
-move {u_csr_bridge.acc_addr[7]$_DFFE_PP_} SE net19563 net23574
+move {u_csr_bridge.acc_addr\[1\]$_DFFE_PP_} SE net19564 net23572
+move {u_csr_bridge.acc_addr\[3\]$_DFFE_PP_} SE net19560 net23574
+move {u_csr_bridge.acc_addr\[4\]$_DFFE_PP_} SE net19575 net23567
+move {u_csr_bridge.acc_addr\[5\]$_DFFE_PP_} SE net19575 net23567
+move {u_csr_bridge.acc_addr\[6\]$_DFFE_PP_} SE net19547 net23567
+move {u_csr_bridge.acc_addr\[7\]$_DFFE_PP_} SE net19563 net23574

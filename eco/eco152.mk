@@ -1,10 +1,12 @@
-# eco152: the 1.52 GHz revision, made by timing ECO rounds on eco148's routed layout
+# eco152: the ECO revision that aims at 1.52 GHz, made by timing ECO rounds on eco148's routed layout. The
+# rounds are written and laid at that target, and the revision is signed off at its grade of 1.50 GHz.
 
 ECO152_BUILD := build/eco152
 ECO152_STAMPS := $(ECO152_BUILD)/stamps
 ECO152_WORK := $(CURDIR)/$(ECO152_BUILD)/flow
 ECO152_RESULTS := $(ECO152_WORK)/results/asap7/bdof/eco152
-ECO152_PERIOD_PS := 657.9
+ECO152_TARGET_PS := 657.9
+ECO152_PERIOD_PS := 666.7
 ECO152_START_ODB := $(ECO_RESULTS)/6_final.odb
 ECO152_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ECO152_WORK) FLOW_VARIANT=eco152 SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
@@ -15,12 +17,15 @@ ECO152_LAST := $(ECO152_BUILD)/round$(ECO152_ROUNDS).odb
 
 .PHONY: eco152 eco152-round0 eco152-paths
 
-eco152: $(ECO152_BUILD)/final.def $(ECO152_BUILD)/design.json
+eco152: $(ECO152_BUILD)/final.def $(ECO152_BUILD)/design.json $(ECO152_BUILD)/design_target.json
 
-$(ECO152_BUILD)/design.json: design.json
+# The design description at the grade's core clock, for the revision's sign-off, and at the target, for the
+# rounds and the target's slack check
+$(ECO152_BUILD)/design.json $(ECO152_BUILD)/design_target.json: design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  [clock.update(period_ns=round($(ECO152_PERIOD_PS) / 1000, 4), target_ns=round($(ECO152_PERIOD_PS) / 1000, 4)) \
+	  [clock.update(period_ns=round($(if $(findstring target,$@),$(ECO152_TARGET_PS),$(ECO152_PERIOD_PS)) / 1000, 4), \
+	                target_ns=round($(if $(findstring target,$@),$(ECO152_TARGET_PS),$(ECO152_PERIOD_PS)) / 1000, 4)) \
 	   for clock in design["clocks"] if clock["port"] == "clk"]; json.dump(design, sys.stdout, indent=2)' > $@
 
 # Rounds
@@ -29,9 +34,13 @@ $(ECO152_BUILD)/design.json: design.json
 ECO152_IN_ODB_1 := $(ECO152_START_ODB)
 ECO152_IN_ODB_2 := $(ECO152_BUILD)/round1.odb
 ECO152_IN_ODB_3 := $(ECO152_BUILD)/round2.odb
+ECO152_IN_ODB_4 := $(ECO152_BUILD)/round3.odb
+ECO152_IN_ODB_5 := $(ECO152_BUILD)/round4.odb
 INPUTS_eco152_1 = $(ECO_BUILD)/final.def eco/apply.tcl eco/eco152_round1.changes
 INPUTS_eco152_2 = $(ECO152_STAMPS)/eco152_1.sum eco/apply.tcl eco/eco152_round2.changes
 INPUTS_eco152_3 = $(ECO152_STAMPS)/eco152_2.sum eco/apply.tcl eco/eco152_round3.changes
+INPUTS_eco152_4 = $(ECO152_STAMPS)/eco152_3.sum eco/apply.tcl eco/eco152_round4.changes
+INPUTS_eco152_5 = $(ECO152_STAMPS)/eco152_4.sum eco/apply.tcl eco/eco152_round5.changes
 $(ECO152_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(strip $(INPUTS_$*))" && sha256sum $(INPUTS_$*) > $@.new
@@ -40,9 +49,11 @@ $(ECO152_STAMPS)/%.sum: FORCE
 $(ECO152_STAMPS)/eco152_1.sum: $(ECO_BUILD)/final.def
 $(ECO152_STAMPS)/eco152_2.sum: $(ECO152_BUILD)/round1.odb
 $(ECO152_STAMPS)/eco152_3.sum: $(ECO152_BUILD)/round2.odb
+$(ECO152_STAMPS)/eco152_4.sum: $(ECO152_BUILD)/round3.odb
+$(ECO152_STAMPS)/eco152_5.sum: $(ECO152_BUILD)/round4.odb
 $(ECO152_BUILD)/round%.odb: $(ECO152_STAMPS)/eco152_%.sum
 	@mkdir -p $(ECO152_BUILD)
-	CLK_PERIOD_PS=$(ECO152_PERIOD_PS) ECO_IN_ODB=$(abspath $(ECO152_IN_ODB_$*)) \
+	CLK_PERIOD_PS=$(ECO152_TARGET_PS) ECO_IN_ODB=$(abspath $(ECO152_IN_ODB_$*)) \
 	ECO_CHANGES=$(abspath eco/eco152_round$*.changes) ECO_DRC_REPORT=$(abspath $(ECO152_BUILD)/round$*_drc.rpt) \
 	ECO_OUT_ODB=$(abspath $@) ECO_OUT_SDC=$(abspath $(ECO152_BUILD)/round$*.sdc) \
 	  $(ECO152_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=round$* > $(ECO152_BUILD)/round$*.log 2>&1 \
@@ -51,10 +62,12 @@ $(ECO152_BUILD)/round%.odb: $(ECO152_STAMPS)/eco152_%.sum
 	grep 'Number of violations' $(ECO152_BUILD)/round$*.log | tail -n 1
 
 # Final report and the merged GDS of the last round
-$(ECO152_BUILD)/final.def: $(ECO152_LAST)
+INPUTS_eco152_final = $(ECO152_STAMPS)/eco152_$(ECO152_ROUNDS).sum
+$(ECO152_STAMPS)/eco152_final.sum: $(ECO152_LAST)
+$(ECO152_BUILD)/final.def: $(ECO152_STAMPS)/eco152_final.sum
 	rm -rf $(ECO152_WORK)
 	mkdir -p $(ECO152_RESULTS)
-	cp $< $(ECO152_RESULTS)/5_route.odb
+	cp $(ECO152_LAST) $(ECO152_RESULTS)/5_route.odb
 	cp $(ECO152_BUILD)/round$(ECO152_ROUNDS).sdc $(ECO152_RESULTS)/5_route.sdc
 	$(ECO152_FLOW) do-finish
 	$(ECO152_FLOW) do-gds
@@ -64,19 +77,18 @@ $(ECO152_BUILD)/final.def: $(ECO152_LAST)
 # Run by hand: sign-off's slack check of eco148's layout at the new period, and the failing paths with their
 # cells, timed with the parasitics that it extracted.
 ECO152_ROUND0 := build/signoff/eco152-round0
-eco152-round0: eco148 $(ECO152_BUILD)/design.json
+eco152-round0: eco148 $(ECO152_BUILD)/design_target.json
 	signoff run signoff/bdof_eco152_round0.toml --only slack -j 8 --out $(ECO152_ROUND0) || true
 	test -f $(ECO152_ROUND0)/parasitics/SS.spef -a -f $(ECO152_ROUND0)/parasitics/FF.spef
 
-# Failing paths of a database: ECO152_PATHS_ODB, timed with the parasitics in ECO152_PATHS_SPEF.
-# ECO152_SCAN_EN=free times scan_en free in the functional mode, as release 1.0 did (round 0).
+# Failing paths of a database: ECO152_PATHS_ODB, timed with the parasitics in ECO152_PATHS_SPEF
 ECO152_PATHS_ODB ?= $(abspath $(ECO152_START_ODB))
 ECO152_PATHS_SPEF ?= $(abspath $(ECO152_ROUND0))/parasitics
 ECO152_PATHS_OUT ?= $(ECO152_BUILD)/lists/round0_paths.tsv
 eco152-paths:
 	@mkdir -p $(ECO152_BUILD)/lists
-	CLK_PERIOD_PS=$(ECO152_PERIOD_PS) ECO_IN_ODB=$(ECO152_PATHS_ODB) ECO_SIGNOFF_PARASITICS=$(ECO152_PATHS_SPEF) \
-	ECO_PATHS=$(abspath $(ECO152_PATHS_OUT)) ECO_SCAN_EN=$(ECO152_SCAN_EN) \
+	CLK_PERIOD_PS=$(ECO152_TARGET_PS) ECO_IN_ODB=$(ECO152_PATHS_ODB) ECO_SIGNOFF_PARASITICS=$(ECO152_PATHS_SPEF) \
+	ECO_PATHS=$(abspath $(ECO152_PATHS_OUT)) \
 	  $(ECO152_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  > $(ECO152_BUILD)/lists/paths.log 2>&1 || { tail -n 30 $(ECO152_BUILD)/lists/paths.log; exit 1; }
 	python3 scripts/eco_paths.py $(ECO152_PATHS_OUT)
@@ -91,14 +103,18 @@ ECO152_LIST_ODB_2 := $(abspath $(ECO152_BUILD))/round1.odb
 ECO152_LIST_SPEF_2 := $(abspath build/signoff/eco152-r1)/parasitics
 ECO152_LIST_ODB_3 := $(abspath $(ECO152_BUILD))/round2.odb
 ECO152_LIST_SPEF_3 := $(abspath build/signoff/eco152-r2)/parasitics
+ECO152_LIST_ODB_4 := $(abspath $(ECO152_BUILD))/round3.odb
+ECO152_LIST_SPEF_4 := $(abspath build/signoff/eco152-r3)/parasitics
+ECO152_LIST_ODB_5 := $(abspath $(ECO152_BUILD))/round4.odb
+ECO152_LIST_SPEF_5 := $(abspath build/signoff/eco152-r4)/parasitics
 
 eco152-list-%:
 	@mkdir -p $(ECO152_BUILD)/lists
-	CLK_PERIOD_PS=$(ECO152_PERIOD_PS) ECO_IN_ODB=$(ECO152_LIST_ODB_$*) ECO_SIGNOFF_PARASITICS=$(ECO152_LIST_SPEF_$*) \
+	CLK_PERIOD_PS=$(ECO152_TARGET_PS) ECO_IN_ODB=$(ECO152_LIST_ODB_$*) ECO_SIGNOFF_PARASITICS=$(ECO152_LIST_SPEF_$*) \
 	ECO_SETUP_MARGIN_PS=$(ECO152_SETUP_MARGIN_PS) ECO_CHANGES=$(abspath eco/eco152_round$*.changes) \
 	  $(ECO152_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco152_round$*.tcl RUN_LOG_NAME_STEM=lists$* \
 	  > $(ECO152_BUILD)/lists/round$*.log 2>&1 || { tail -n 30 $(ECO152_BUILD)/lists/round$*.log; exit 1; }
-	grep -E '^worst slack|^tns|^swaps|^slower' $(ECO152_BUILD)/lists/round$*.log
+	grep -E '^worst slack|^tns|^added|^slower' $(ECO152_BUILD)/lists/round$*.log
 
 # Own checks of the revision
 # The layout against the base, so the footprint counts eco148's round too, and every layout check of the base

@@ -1,8 +1,6 @@
-# eco152 round 1: threshold swaps, useful skew at the clock leaves and larger drives, on the late
-# register-to-register paths of eco148's layout. Writes the change list that apply.tcl lays on it.
+# eco152 round 1: threshold swaps, useful skew at the clock leaves, faster scan flops behind scan_en and
+# larger drives, on the late paths of eco148's layout. Writes the change list that apply.tcl lays on it.
 
-# Judged as sign-off times the functional mode, with the scan enable held low
-unset -nocomplain ::env(BDOF_SCAN_EN_FREE)
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] lists.tcl]
 set block [ord::get_db_block]
@@ -18,9 +16,7 @@ report_worst_slack -min -digits 4
 report_tns -digits 4
 
 # Threshold swaps
-# The slower swaps stand this time: they unload late nets, and the scan enable paths that one of them hurt
-# in eco148 are no longer timed in the functional mode.
-repair_timing -setup -sequence vt_swap -setup_margin $margin_ps -skip_last_gasp -match_cell_footprint
+vt_repair $block $before $margin_ps
 report_worst_slack -max -digits 4
 
 # Useful skew
@@ -41,6 +37,13 @@ set_dont_touch [get_cells $leaves]
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4
+
+# Scan enable
+# In the functional mode scan_en keeps the 40% budget of a clk input, and its paths into the register
+# bridge's csr_clk flops only the crossing bound of one clk period, through a five-stage SLVT tree. As in
+# eco148, the flops that still miss become the SLVT x4 scan flop, with 3 ps of hold kept at FF.
+fast_enable_flops 3 3
+report_worst_slack -max -digits 4
 
 # Larger drives
 foreach pass {1 2 3 4 5 6} {

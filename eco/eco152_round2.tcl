@@ -1,9 +1,6 @@
-# eco152 round 2: faster flavours one cell at a time, useful skew, larger drives and inputs moved in front of
-# repeaters, on what round 1 left, timed with the parasitics of round 1's routing. Writes the change list that
-# apply.tcl lays on round 1.
+# eco152 round 2: faster flavours one cell at a time, useful skew and larger drives on what round 1 left,
+# timed with the parasitics of round 1's routing. Writes the change list that apply.tcl lays on round 1.
 
-# Judged as sign-off times the functional mode, with the scan enable held low
-unset -nocomplain ::env(BDOF_SCAN_EN_FREE)
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] lists.tcl]
 set block [ord::get_db_block]
@@ -26,7 +23,8 @@ foreach pass {1 2} {
 
 # Useful skew
 # Round 1 moved a leaf only by the next size of the tree's own buffers, and the steps were coarse. Here every
-# LVT buffer size from x6f to x24 is tried, with 4 ps of hold kept into and out of the leaf's registers.
+# LVT buffer size from x6f to x24 is tried, with 4 ps of hold kept into and out of the leaf's registers, and
+# none wider than the leaf's own buffer, so that it keeps its place.
 set leaves {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max 0] {
@@ -39,7 +37,7 @@ set leaves [lsort -unique $leaves]
 puts "clock leaves with late captures: [llength $leaves]"
 unset_dont_touch [get_cells $leaves]
 skew_leaves_best $leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 4
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 4 0 0.5 1
 set_dont_touch [get_cells $leaves]
 report_worst_slack -max -digits 4
 
@@ -48,14 +46,6 @@ foreach pass {1 2 3 4} {
     upsize_paths 600 3 3
     report_worst_slack -max -digits 4
 }
-
-# Repeaters
-# The column select of the correlation array reaches its 40 loads through two inverters after an OR2x6,
-# and the late path's OA22 is one of them. Inputs like it take the net in front of the repeaters.
-bypass_paths 600 3 3 25
-report_worst_slack -max -digits 4
-swap_paths 600 3 3
-report_worst_slack -max -digits 4
 
 report_worst_slack -min -digits 4
 report_tns -digits 4

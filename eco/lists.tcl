@@ -58,19 +58,27 @@ proc take_back_slower {block before} {
     puts "slower swaps taken back: [llength $kept]"
 }
 
-# Change list: a swap line for each cell whose master changed, then a move line for each pin on another net
+# Change list: a net line for each new net, an add and connect lines for each new cell, a swap line for each
+# cell whose master changed, then a move line for each pin on another net
 proc write_changes {block before title} {
     set changes [open $::env(ECO_CHANGES) w]
     puts $changes "# $title"
-    set swaps 0
+    set known {}
+    dict for {name state} $before {
+        foreach {pin net} [lindex $state 1] { dict set known $net 1 }
+    }
+    set added {}
+    set swaps {}
     set moves {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} { error "write_changes: new instance $name" }
+        if {![dict exists $before $name]} {
+            lappend added $inst
+            continue
+        }
         lassign [dict get $before $name] master nets
         if {[[$inst getMaster] getName] ne $master} {
-            puts $changes [list swap $name $master [[$inst getMaster] getName]]
-            incr swaps
+            lappend swaps [list swap $name $master [[$inst getMaster] getName]]
         }
         foreach {pin net} $nets {
             set now [[$inst findITerm $pin] getNet]
@@ -78,9 +86,105 @@ proc write_changes {block before title} {
             if {[$now getName] ne $net} { lappend moves [list move $name $pin $net [$now getName]] }
         }
     }
-    foreach move $moves { puts $changes $move }
+    set new_nets {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![dict exists $known [$net getName]]} { dict set new_nets [$net getName] 1 }
+        }
+    }
+    foreach net [dict keys $new_nets] { puts $changes [list net $net] }
+    foreach inst $added {
+        lassign [$inst getLocation] x y
+        puts $changes [list add [$inst getName] [[$inst getMaster] getName] $x $y]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            puts $changes [list connect [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        }
+    }
+    foreach line [concat $swaps $moves] { puts $changes $line }
     close $changes
-    puts "swaps $swaps, moved pins [llength $moves]"
+    puts "added [llength $added], swaps [llength $swaps], moved pins [llength $moves]"
+}
+
+# Load split
+# A buffer or inverter on a late path that drives several loads gets a copy of itself, beside the late load,
+# from the same input net, and the late load moves to the copy. It stands if the endpoint gains at least 1 ps,
+# the summed shortfall of all endpoints under target_ps shrinks by 1 ps, and neither the worst slack nor hold
+# below hold_floor_ps gets worse. The copy's nets have no parasitics here, so the routed round has the last
+# word.
+proc shortfall {target_ps} {
+    set sum 0.0
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $target_ps] {
+        set sum [expr {$sum + [get_property $path slack] - $target_ps}]
+    }
+    return $sum
+}
+
+proc split_late_loads {paths target_ps hold_floor_ps prefix} {
+    set block [ord::get_db_block]
+    set kept 0
+    set tried {}
+    set wns [sta::worst_slack -max]
+    set tns [shortfall $target_ps]
+    set hold [sta::worst_slack -min]
+    foreach path $paths {
+        set end [get_property $path endpoint]
+        foreach point [get_property $path points] {
+            set load [get_property $point pin]
+            if {[get_property $load is_port] || [get_property $load direction] ne "input"} continue
+            set net [get_nets -of_objects $load]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} continue
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            set cell_name [get_full_name $cell]
+            if {![regexp {^(BUF|INV)} $master] || [dict exists $tried $cell_name]} continue
+            if {[[$block findInst $cell_name] isDoNotTouch]} continue
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 3} continue
+            dict set tried $cell_name 1
+            set input_net [get_full_name [get_nets -of_objects [get_pins $cell_name/A]]]
+            set before [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $end]]
+            set copy ${prefix}_[incr ::split_count]
+            set copy_net ${copy}_net
+            make_net $copy_net
+            make_instance $copy [lindex [get_lib_cells */$master] 0]
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+            set inst [$block findInst $copy]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            connect_pin $input_net [get_pins $copy/A]
+            connect_pin $copy_net [get_pins $copy/Y]
+            set net_name [get_full_name $net]
+            disconnect_pin $net_name $load
+            connect_pin $copy_net $load
+            set after [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $end]]
+            set new_wns [sta::worst_slack -max]
+            set new_tns [shortfall $target_ps]
+            set new_hold [sta::worst_slack -min]
+            if {$after >= $before + 1.0 && $new_wns >= $wns - 0.01 && $new_tns >= $tns + 1.0
+                && ($new_hold >= $hold_floor_ps || $new_hold >= $hold)} {
+                set wns $new_wns
+                set tns $new_tns
+                set hold $new_hold
+                incr kept
+                puts [format "split %s: %s beside %s, %.2f to %.2f ps" $cell_name $copy \
+                          [get_full_name $load] $before $after]
+                break
+            }
+            puts [format "split %s taken back: %.2f to %.2f ps, worst %.2f to %.2f, shortfall %.2f to %.2f" $cell_name \
+                      $before $after $wns $new_wns $tns $new_tns]
+            disconnect_pin $copy_net $load
+            connect_pin $net_name $load
+            disconnect_pin $input_net [get_pins $copy/A]
+            disconnect_pin $copy_net [get_pins $copy/Y]
+            delete_instance [get_cells $copy]
+            delete_net [get_nets $copy_net]
+        }
+    }
+    puts "late loads split off: $kept of [dict size $tried] drivers tried"
 }
 
 # Clock leaves
@@ -237,6 +341,7 @@ proc swap_paths {count target_ps hold_floor_ps} {
             set master [get_property $cell ref_name]
             if {[dict exists $tried $name] || ![regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} continue
             dict set tried $name 1
+            if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
             if {[get_lib_cells -quiet */$faster] eq ""} continue
             set before [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $end]]
             replace_cell $cell $faster
@@ -258,96 +363,25 @@ proc swap_paths {count target_ps hold_floor_ps} {
     puts "faster flavours kept: $kept of [dict size $tried] tried"
 }
 
-# Repeaters left out
-# An input on a late path that a buffer, or a pair of inverters, only repeats for it is moved to the net in
-# front of them, where that driver stands within max_distance_um. The move stands if the endpoint gains at
-# least 1 ps and neither the worst slack, the total nor hold below hold_floor_ps gets worse. The wire to the
-# moved pin is not in the parasitics, so the routed round has the last word.
-proc repeated_net {pin} {
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property $driver is_port]} { return "" }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    set input [get_pins -quiet [get_full_name $cell]/A]
-    if {$input eq ""} { return "" }
-    if {[string match BUF* $master]} { return [list [get_nets -of_objects $input] $cell] }
-    if {![string match INV* $master]} { return "" }
-    set first [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    if {[llength $first] != 1 || [get_property $first is_port]} { return "" }
-    set first_cell [get_cells -of_objects $first]
-    set first_input [get_pins -quiet [get_full_name $first_cell]/A]
-    if {![string match INV* [get_property $first_cell ref_name]] || $first_input eq ""} { return "" }
-    return [list [get_nets -of_objects $first_input] $first_cell]
-}
-
-proc distance_um {cell_a cell_b} {
-    set block [ord::get_db_block]
-    set a [[$block findInst [get_full_name $cell_a]] getLocation]
-    set b [[$block findInst [get_full_name $cell_b]] getLocation]
-    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double([$block getDbUnitsPerMicron])}
-}
-
-proc bypass_paths {count target_ps hold_floor_ps max_distance_um} {
-    set tried {}
-    set kept 0
-    set wns [sta::worst_slack -max]
-    set tns [sta::total_negative_slack -max]
-    set hold [sta::worst_slack -min]
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $count -endpoint_path_count 1 \
-                      -slack_max $target_ps] {
-        set end [get_property $path endpoint]
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
-            set name [get_full_name $pin]
-            if {[dict exists $tried $name]} continue
-            dict set tried $name 1
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} continue
-            set found [repeated_net $pin]
-            if {$found eq ""} continue
-            lassign $found upstream source
-            if {[get_property $upstream name] eq "" || [distance_um $source $cell] > $max_distance_um} continue
-            set net [get_full_name [get_nets -of_objects $pin]]
-            set before [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $end]]
-            disconnect_pin $net $pin
-            connect_pin [get_full_name $upstream] $pin
-            set after [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $end]]
-            set new_wns [sta::worst_slack -max]
-            set new_tns [sta::total_negative_slack -max]
-            set new_hold [sta::worst_slack -min]
-            if {$after < $before + 1.0 || $new_wns < $wns - 0.01 || $new_tns < $tns - 0.01
-                || ($new_hold < $hold_floor_ps && $new_hold < $hold)} {
-                disconnect_pin [get_full_name $upstream] $pin
-                connect_pin $net $pin
-            } else {
-                set wns $new_wns
-                set tns $new_tns
-                set hold $new_hold
-                incr kept
-            }
-        }
-    }
-    puts "repeaters left out: $kept of [dict size $tried] inputs tried"
-}
-
 # Useful skew, every size
 # Each leaf with a side under target_ps takes the buffer size that gives the best of its worse side, among
-# all sizes that leave hold both ways at least hold_floor_ps, if that beats its own by least_gain_ps.
-proc skew_leaves_best {leaves sizes hold_floor_ps {target_ps 0} {least_gain_ps 0.5}} {
+# all sizes that leave hold both ways at least hold_floor_ps, if that beats its own by least_gain_ps. With
+# in_place, no size is wider than the buffer's own, so that the leaf keeps its place.
+proc skew_leaves_best {leaves sizes hold_floor_ps {target_ps 0} {least_gain_ps 0.5} {in_place 0}} {
+    set db [ord::get_db]
     set steps 0
     foreach leaf $leaves {
         set cell [get_cells $leaf]
         lassign [leaf_registers $cell] clocks inputs
         if {[llength $clocks] == 0} continue
         set master [get_property $cell ref_name]
+        set width [[$db findMaster $master] getWidth]
         lassign [leaf_slacks $clocks $inputs] capture launch hold_in hold_out
         if {min($capture, $launch) >= $target_ps} continue
         set best $master
         set best_slack [expr {min($capture, $launch) + $least_gain_ps}]
         foreach size $sizes {
-            if {$size eq $master} continue
+            if {$size eq $master || ($in_place && [[$db findMaster $size] getWidth] > $width)} continue
             replace_cell $cell $size
             lassign [leaf_slacks $clocks $inputs] new_capture new_launch new_hold_in new_hold_out
             puts [format "leaf %s as %s: capture %.2f launch %.2f hold in %.2f out %.2f" $leaf $size \
@@ -362,4 +396,40 @@ proc skew_leaves_best {leaves sizes hold_floor_ps {target_ps 0} {least_gain_ps 0
         puts [format "leaf %s: %s, was %s (capture %.2f launch %.2f)" $leaf $best $master $capture $launch]
     }
     puts "clock leaves resized: $steps"
+}
+
+# Scan flops with the shortest scan enable setup
+# A scan flop at the end of a path from scan_en under target_ps becomes the SLVT x4 one, whose scan enable
+# setup is about 12 ps under the x3's at SS. It stands if the path gains and neither the worst slack, the
+# total nor hold below hold_floor_ps gets worse.
+proc fast_enable_flops {target_ps hold_floor_ps} {
+    set fastest SDFHx4_ASAP7_75t_SL
+    set kept 0
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                      -from [get_ports scan_en] -slack_max $target_ps] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match SDFH* $master] || $master eq $fastest} continue
+        set before [get_property $path slack]
+        replace_cell $cell $fastest
+        set after [worst_slack_of [find_timing_paths -path_delay max -corner slow -to $pin]]
+        set new_wns [sta::worst_slack -max]
+        set new_tns [sta::total_negative_slack -max]
+        set new_hold [sta::worst_slack -min]
+        if {$after < $before + 0.5 || $new_wns < $wns - 0.01 || $new_tns < $tns - 0.01
+            || ($new_hold < $hold_floor_ps && $new_hold < $hold)} {
+            replace_cell $cell $master
+        } else {
+            set wns $new_wns
+            set tns $new_tns
+            set hold $new_hold
+            incr kept
+        }
+    }
+    puts "scan flops with the fastest scan enable: $kept"
 }

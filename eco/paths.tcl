@@ -1,9 +1,5 @@
 # Failing setup paths of a routed database at the slow corner, with the cells on each, for the round records
 
-# Timed as sign-off times the functional mode, unless ECO_SCAN_EN is free
-if {![info exists ::env(ECO_SCAN_EN)] || $::env(ECO_SCAN_EN) ne "free"} {
-    unset -nocomplain ::env(BDOF_SCAN_EN_FREE)
-}
 source [file join [file dirname [info script]] load.tcl]
 
 set out [open $::env(ECO_PATHS) w]

@@ -26,7 +26,7 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad probes probes_bad eco eco_layout eco_equiv eco_checks eco_checks_bad}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad probes probes_bad eco eco_layout eco_equiv eco_checks eco_checks_bad eco152 eco152_layout eco152_equiv eco152_checks}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
@@ -49,6 +49,10 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         eco_equiv)     step eco_equiv make equiv-eco148 ;;
         eco_checks)    step eco_checks make -k checks-eco148 ;;
         eco_checks_bad) step eco_checks_bad make -k checks-eco148-bad ;;
+        eco152)        step eco152 make eco152 ;;
+        eco152_layout) step eco152_layout signoff run signoff/bdof_eco152.toml --only frozen,routing,slack -j 8 --out build/signoff/ci-eco152 ;;
+        eco152_equiv)  step eco152_equiv make equiv-eco152 ;;
+        eco152_checks) step eco152_checks make -k checks-eco152 ;;
         *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;
     esac
 done

@@ -1,6 +1,9 @@
-# Cinnamon-BDOF eco152: the 1.52 GHz revision, made by timing ECO on eco148's routed layout
+# Cinnamon-BDOF eco152: the ECO revision on eco148's routed layout that aimed at 1.52 GHz (657.9 ps). Its
+# rounds leave the scan enable 2.6 ps short there, so it is signed off at its grade of 1.50 GHz (666.7 ps).
+# The target has a configuration of its own, bdof_eco152_target.toml.
 include = ["signoff/bdof.limits.toml", "signoff/bdof_common.toml"]
-# design.json with the core clock at 657.9 ps, written by the eco152 make target
+name = "bdof_eco152_1500mhz"
+# design.json with the core clock at 666.7 ps, written by the eco152 make target
 design = "build/eco152/design.json"
 
 [vars]
@@ -9,16 +12,16 @@ revision = "eco152"
 [[mode]]
 name = "func"
 sdc = ["constraints/bdof_func.sdc"]
-vars = { CLK_PERIOD_PS = "657.9" }
+vars = { CLK_PERIOD_PS = "666.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bdof_shift.sdc"]
-vars = { CLK_PERIOD_PS = "657.9" }
+vars = { CLK_PERIOD_PS = "666.7" }
 
 [[goal]]
 figure = "period_ns"
-max = 0.6579
+max = 0.6667
 
 [files]
 synth = "build/bdof/synth/bdof.v"
@@ -30,9 +33,10 @@ gds = "build/eco152/flow/results/asap7/bdof/eco152/6_final.gds"
 [frozen]
 start = "build/bdof/flow/results/asap7/bdof/base/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-# Eleven leaf buffers of the clock tree take another size for useful skew. They keep their places, inputs and
-# sinks, and the project's own ECO check holds every other tree cell to the base.
-except = ["clkbuf_leaf_3__016553_", "clkbuf_leaf_7__016557_", "clkbuf_leaf_14__016551_", "clkbuf_leaf_17__016557_",
-          "clkbuf_leaf_21__016557_", "clkbuf_leaf_34__016557_", "clkbuf_leaf_50__016551_", "clkbuf_leaf_105__016551_",
-          "clkbuf_leaf_116__016551_", "clkbuf_leaf_155__016551_", "clkbuf_leaf_162__016551_"]
+# Twelve leaf buffers of the clock tree take another size for useful skew. They keep their places, inputs
+# and sinks, and the project's own ECO check holds every other tree cell to the base.
+except = ["clkbuf_leaf_3__016553_", "clkbuf_leaf_6__016557_", "clkbuf_leaf_7__016557_", "clkbuf_leaf_14__016551_",
+          "clkbuf_leaf_14__016557_", "clkbuf_leaf_17__016557_", "clkbuf_leaf_21__016557_", "clkbuf_leaf_50__016551_",
+          "clkbuf_leaf_105__016551_", "clkbuf_leaf_116__016551_", "clkbuf_leaf_155__016551_",
+          "clkbuf_leaf_162__016551_"]
 reason = "leaf buffers of the clock tree resized for useful skew by the ECO rounds, in place, with the same inputs and sinks"
