@@ -16,7 +16,9 @@ scheduled, and how the block is timed, laid out and powered.
 The block is flat, with top module ``bdof``, in ASAP7. It has one core clock
 ``clk``. The base revision (``base``) runs at 1.42 GHz (704.2 ps). The ECO
 revision (``eco148``) is a timing ECO on the routed base database and runs at
-1.48 GHz (675.7 ps). It serves the 8K120 profile. We expect about 82,000
+1.48 GHz (675.7 ps). It serves the 8K120 profile. A second ECO revision
+(``eco152``), made on ``eco148``'s layout, aimed at 1.52 GHz (657.9 ps) and
+is graded at 1.50 GHz (666.7 ps). We expect about 82,000
 standard cells and 20 ``fakeregfile_64x64`` register-file macros.
 
 Note that every cell count, area and logic delay on this page is a plan
@@ -69,7 +71,9 @@ A block moves through the design as follows.
    burst of four sums.
 4. ``bdof_solver`` takes one subblock a cycle, never stalls, and writes the
    refined motion into the motion store at most 18 cycles after the
-   subblock's last row entered the correlation array.
+   subblock's last row entered the correlation array. The row enters when
+   the array's gradient stage takes it. The testbench measures 13 cycles from
+   there, of which 9 are the solver's own, from its sums to the store.
 5. ``bdof_output`` follows one subblock row behind. Once all four motions of a
    subblock row are stored, it walks the row's four pixel rows and writes the
    corrected subblocks, and then re-interpolates the others from the
@@ -348,8 +352,10 @@ We round the 518 ps down and pipeline the RTL for about 515 ps of LVT logic
 from the start, so that the ECO revision needs only sizing. At the base
 period the same stage has about 27 ps to spare.
 
-The solver's bound of 18 cycles is a bound on its pipeline depth, and it
-holds at both clocks. It covers the registers at the solver's input and
+The bound of 18 cycles from the last row to the stored motion is a bound on
+pipeline depth, and it holds at both clocks. The correlation array takes four
+of the 13 cycles (its product, lane-sum and sums registers and the solver's
+input register), and the solver nine. It covers the registers at the solver's input and
 output, the 16-bit determinant and numerator products (two stages), the
 subtraction, the normalization, the lookup, the reciprocal multiply (two
 stages), rounding and clamp.
@@ -566,3 +572,25 @@ register bridge's csr_clk scan flops whose scan enable misses its bound, as
 SLVT x4 flops, which have the shortest scan enable setup), and moved six scan
 enable pins off a repeating buffer, 133 cells or 0.14% of the base's in all,
 with no cell added.
+
+``eco152`` starts from ``eco148``'s layout and keeps its rules: the same
+frozen items against the base, the same footprint counted from the base over
+both revisions' rounds, and a setup uncertainty of 21.1 ps (3.2% of
+657.9 ps). Three rounds (runs/eco152-1.rst to eco152-3.rst) brought the
+register paths to within 1.2 ps of 657.9 ps with threshold swaps, larger and
+smaller drives, SLVT x4 scan flops in the register bridge and useful skew at
+twelve clock leaves, each resized in place. They changed 1,193 cells from the
+base (1.22%) and leave 26.6% SLVT. The scan enable's paths into the register
+bridge's csr_clk flops and into one clock gate stay 2.6 ps short. In
+functional mode ``scan_en`` has a 40% input budget on ``clk`` and its bridge
+paths only the crossing bound of one period, so about 95 ps remain for its
+five-stage tree, which is SLVT already and ends on the fastest scan flops. A
+fourth round that split the tree's loads lost more on another branch than it
+gained and was not kept (runs/eco152-4.rst). Holding ``scan_en`` low in
+functional sign-off was tried too. Shift mode would then have to time it,
+and its paths into the other clock's registers would be crossings with a 4 ns
+input budget, which no bound of at most 704.2 ps can meet. The revision is
+therefore graded at 1.50 GHz, where it signs off with +2.6 ps. At 1.51 GHz
+one bridge pin misses by 0.009 ps. A revision that must reach 1.52 GHz needs
+a scan enable tree built for it, or a later input budget for ``scan_en``,
+neither of which a timing ECO on the frozen layout can give.
