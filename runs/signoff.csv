@@ -31,3 +31,19 @@ bdof_eco148,setup_slack_ns,0.001955
 bdof_eco148,synth_cells,78377
 bdof_eco148,timed_endpoints,80195
 bdof_eco148,wire_length_um,595441
+bdof_eco152_1500mhz,bench_block_cycles,64
+bdof_eco152_1500mhz,bench_lanes,4
+bdof_eco152_1500mhz,block_rate,256
+bdof_eco152_1500mhz,cell_area_um2,14235.3
+bdof_eco152_1500mhz,core_area_um2,27688
+bdof_eco152_1500mhz,die_area_um2,29219.9
+bdof_eco152_1500mhz,excepted_endpoints,794
+bdof_eco152_1500mhz,exceptions,14
+bdof_eco152_1500mhz,hold_slack_ns,0.002965
+bdof_eco152_1500mhz,max_delays_ns,0.6667
+bdof_eco152_1500mhz,period_ns,0.6667
+bdof_eco152_1500mhz,power_mw,241.504
+bdof_eco152_1500mhz,setup_slack_ns,0.002631
+bdof_eco152_1500mhz,synth_cells,78377
+bdof_eco152_1500mhz,timed_endpoints,80195
+bdof_eco152_1500mhz,wire_length_um,595778
