@@ -158,26 +158,38 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the three revisions: the layouts to GDS, the sign-off command on each, eco152's slack
-# at its target, the project's own checks and the hand-off views. Every part runs even when an earlier one
-# fails. SIGNOFF_ARGS=--release sets the release bars.
-.PHONY: signoff signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks
+# The whole sign-off of the three revisions: the layouts to GDS, then side by side the sign-off command on
+# each, eco152's slack at its target, and in one more lane the project's own checks and the hand-off views.
+# The layouts are built first and one at a time, since each ECO revision starts from the one before. Every part
+# runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the release bars. Each sign-off run checks
+# with SIGNOFF_JOBS processes, which changes only how long it takes.
+.PHONY: signoff signoff-runs signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks \
+        own-checks-handoff
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks handoff
+	$(MAKE) -k final eco148 eco152; built=$$?; \
+	$(MAKE) -k -j 5 signoff-runs; signed=$$?; \
+	test $$built -eq 0 -a $$signed -eq 0
+
+signoff-runs: signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks-handoff
+
+own-checks-handoff: final eco148 eco152
+	$(MAKE) -k -j 1 own-checks handoff
 
 signoff-base: final
-	signoff run signoff/bdof.toml -j 8 --out build/signoff/bdof $(SIGNOFF_ARGS)
+	signoff run signoff/bdof.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof $(SIGNOFF_ARGS)
 
 signoff-eco148: eco148
-	signoff run signoff/bdof_eco148.toml -j 8 --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
+	signoff run signoff/bdof_eco148.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
 
 signoff-eco152: eco152
-	signoff run signoff/bdof_eco152.toml -j 8 --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
+	signoff run signoff/bdof_eco152.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
 
 # eco152 at its 1.52 GHz target, whose setup miss is listed in tb/pending
 signoff-eco152-target: eco152
-	signoff run signoff/bdof_eco152_target.toml --only slack -j 8 --out build/signoff/bdof_eco152_target
+	signoff run signoff/bdof_eco152_target.toml --only slack -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/bdof_eco152_target
 
 own-checks: final eco148 eco152
 	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \
