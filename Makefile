@@ -168,8 +168,9 @@ ci:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) -k final eco148 eco152; built=$$?; \
-	$(MAKE) -k -j 5 signoff-runs; signed=$$?; \
+	built=0; signed=0; \
+	$(MAKE) -k final eco148 eco152 || built=$$?; \
+	$(MAKE) -k -j 5 signoff-runs || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
 signoff-runs: signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks-handoff
