@@ -158,25 +158,19 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the three revisions: the layouts to GDS, then side by side the sign-off command on
-# each, eco152's slack at its target, and in one more lane the project's own checks and the hand-off views.
-# The layouts are built first and one at a time, since each ECO revision starts from the one before. Every part
-# runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the release bars. Each sign-off run checks
-# with SIGNOFF_JOBS processes, which changes only how long it takes.
-.PHONY: signoff signoff-runs signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks \
-        own-checks-handoff
+# The whole sign-off of the three revisions: the layouts to GDS, then one after the other the sign-off command
+# on each, eco152's slack at its target, the project's own checks and the hand-off views. The sign-off runs
+# go one at a time: side by side, four of them and the own checks needed more than the machine's 47 GB, and
+# two were killed. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the release
+# bars. Each sign-off run checks with SIGNOFF_JOBS processes, which changes only how long it takes.
+.PHONY: signoff signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 signoff:
 	built=0; signed=0; \
 	$(MAKE) -k final eco148 eco152 || built=$$?; \
-	$(MAKE) -k -j 5 signoff-runs || signed=$$?; \
+	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
-
-signoff-runs: signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks-handoff
-
-own-checks-handoff: final eco148 eco152
-	$(MAKE) -k -j 1 own-checks handoff
 
 signoff-base: final
 	signoff run signoff/bdof.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof $(SIGNOFF_ARGS)
