@@ -11,17 +11,22 @@ page gives what the chip needs beyond the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC). The ports and their protocols are specified in the
 interface specification.
 
-We deliver two revisions with the same outline, pins, power grid and macro
+We deliver three revisions with the same outline, pins, power grid and macro
 placement. The base revision runs ``clk`` at 1.42 GHz (704.2 ps). The
 ``eco148`` revision runs it at 1.48 GHz (675.7 ps) and is made by timing ECO
-on the routed base. Unless a table says otherwise, the figures below are
-those of the base revision, taken from its whole sign-off run (signoff-2, the
-layout of commit 6ba1446 with the RTL of commit 3f0dd4c) and from that run's
-timing reports. The figures of ``eco148`` come from the release run
-(runs/release-1.0.rst), which signed off both revisions at commit c1dca6a, and
-from that run's timing reports. The release run rebuilt the base layout bit
-for bit and gave the same base figures as signoff-2, so the two columns
-compare like with like.
+on the routed base. The ``eco152`` revision is made by further timing ECO
+rounds on ``eco148``'s layout. It was aimed at 1.52 GHz (657.9 ps), missed
+that by 2.6 ps, and is signed off at 1.50 GHz (666.7 ps), its grade. Unless a
+table says otherwise, the figures below are those of the base revision, taken
+from its whole sign-off run (signoff-2, the layout of commit 6ba1446 with the
+RTL of commit 3f0dd4c) and from that run's timing reports. The figures of
+``eco148`` come from the release run of release 1.0 (runs/release-1.0.rst),
+which signed off both of the first revisions at commit c1dca6a, and those of
+``eco152`` from the release run of release 1.1 (runs/release-1.1.rst,
+commits 164f960 and 4cff5c4), each with its timing reports. The release runs rebuilt the base
+layout bit for bit and gave the same base figures as signoff-2, and release
+1.1 gave the same ``eco148`` figures as release 1.0, so the columns compare
+like with like.
 
 Pins
 ----
@@ -92,8 +97,10 @@ FF       147.0      137.6 to 154.3    38.4       37.8 to 39.0      9.4          
 The arrivals cover the 15,186 register clock pins on ``clk`` and the 81 on
 ``csr_clk``. The register files hang on a branch of their own ahead of the
 registers and are not part of the spread. Shift mode uses the same tree with
-the same arrivals. The ``eco148`` revision keeps the tree's structure, but its
-buffers may change size, so its arrivals are given again under Revisions.
+the same arrivals. The ECO revisions keep the tree's structure, but its
+buffers may change size, so their arrivals are given again under Revisions.
+In ``eco148`` no clock buffer changed; in ``eco152`` twelve leaf buffers
+were made smaller for useful skew, which widens the spread of the arrivals.
 
 Port timing
 -----------
@@ -111,21 +118,24 @@ The hold slack of the first pass-through stage depends on that driver. Timed
 from the hand-off views with no driver, the worst hold at ``pt_in_data`` is
 -2.8 ps at SS, -1.0 ps at TT and -1.1 ps at FF (``pt_in_data[224]`` and
 ``[360]``, runs/handoff-1.rst), where sign-off with the BUFx2 gives +16.6 ps
-at FF. A chip that drives these pins with a faster edge than a BUFx2 through
-its wire must add that hold on its side.
+at FF. In ``eco148`` the figures are the same. In ``eco152`` they are -4.2 ps
+at SS, -1.9 ps at TT and -2.3 ps at FF on the same pins (the view runs of
+release 1.1), where sign-off gives +16.9 ps at FF. A chip that drives these
+pins with a faster edge than a BUFx2 through its wire must add that hold on
+its side.
 
-==================================  =========  =====  ==========  ==========
-ports                               clock      share  base        ``eco148``
-==================================  =========  =====  ==========  ==========
-``cmd_*``, ``fetch_*``, ``out_*``   clk        40%    281.7 ps    270.3 ps
-``pt_in_*``, ``pt_out_*``,          clk        50%    352.1 ps    337.9 ps
+==================================  =========  =====  ==========  ==========  ==========
+ports                               clock      share  base        ``eco148``  ``eco152``
+==================================  =========  =====  ==========  ==========  ==========
+``cmd_*``, ``fetch_*``, ``out_*``   clk        40%    281.7 ps    270.3 ps    266.7 ps
+``pt_in_*``, ``pt_out_*``,          clk        50%    352.1 ps    337.9 ps    333.4 ps
 ``pt_rst_n``
-``reg_*``                           csr_clk    45%    4.5 ns      4.5 ns
-``scan_en``, ``test_mode``,         clk        40%    281.7 ps    270.3 ps
+``reg_*``                           csr_clk    45%    4.5 ns      4.5 ns      4.5 ns
+``scan_en``, ``test_mode``,         clk        40%    281.7 ps    270.3 ps    266.7 ps
 chains 0 to 14
-chain 15                            csr_clk    40%    4.0 ns      4.0 ns
-every port, scan shift              both       40%    4.0 ns      4.0 ns
-==================================  =========  =====  ==========  ==========
+chain 15                            csr_clk    40%    4.0 ns      4.0 ns      4.0 ns
+every port, scan shift              both       40%    4.0 ns      4.0 ns      4.0 ns
+==================================  =========  =====  ==========  ==========  ==========
 
 ``rst_n`` and ``csr_rst_n`` have no budget in functional mode. They are bound
 only by a maximum delay of one ``clk`` period from the pin to their
@@ -136,26 +146,29 @@ The block fixes the hold of its own inputs against a minimum input delay of
 0. Its outputs are checked with a minimum output delay of 0 too, so a
 neighbour whose input register needs more hold than its wire gives must fix
 that on its side. The worst slack at each interface, over its inputs and
-outputs, was as follows (signoff-2 for the base, the release run for
-``eco148``).
+outputs, was as follows (signoff-2 for the base, release 1.0 for ``eco148``
+and release 1.1 for ``eco152``, each at its own period).
 
-==========================  ==========  ==========  =============  =============
-ports                       setup, SS   hold, FF    setup, SS      hold, FF
-                            base        base        ``eco148``     ``eco148``
-==========================  ==========  ==========  =============  =============
-``cmd_*``                   +59.5 ps    +13.8 ps    +43.0 ps       +13.9 ps
-``fetch_*``                 +54.2 ps    +15.4 ps    +37.5 ps       +15.6 ps
-``out_*``                   +54.9 ps    +18.4 ps    +38.2 ps       +18.6 ps
-``pt_in_*``, ``pt_out_*``   +46.4 ps    +16.6 ps    +32.7 ps       +16.8 ps
-``pt_rst_n``                +50.7 ps                +36.9 ps
-``reg_*``                   +4,943 ps   +9.3 ps     +4,939 ps      +9.5 ps
-``scan_*``, ``test_mode``   +15.0 ps    +11.3 ps    +3.1 ps        +13.7 ps
-==========================  ==========  ==========  =============  =============
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
+ports                       setup, SS   setup, SS   setup, SS   hold, FF    hold, FF    hold, FF
+                            base        ``eco148``  ``eco152``  base        ``eco148``  ``eco152``
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
+``cmd_*``                   +59.5 ps    +43.0 ps    +36.8 ps    +13.8 ps    +13.9 ps    +14.4 ps
+``fetch_*``                 +54.2 ps    +37.5 ps    +31.4 ps    +15.4 ps    +15.6 ps    +15.8 ps
+``out_*``                   +54.9 ps    +38.2 ps    +32.3 ps    +18.4 ps    +18.6 ps    +18.7 ps
+``pt_in_*``, ``pt_out_*``   +46.4 ps    +32.7 ps    +27.8 ps    +16.6 ps    +16.8 ps    +16.9 ps
+``pt_rst_n``                +50.7 ps    +36.9 ps    +31.6 ps
+``reg_*``                   +4,943 ps   +4,939 ps   +4,940 ps   +9.3 ps     +9.5 ps     +9.8 ps
+``scan_*``, ``test_mode``   +15.0 ps    +3.1 ps     +2.6 ps     +11.3 ps    +13.7 ps    +14.0 ps
+==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The ``scan_en`` figure is the bound of one ``clk`` period on its path into the
 register bridge's ``csr_clk`` flops. In the base it is also the block's worst
 setup slack. In ``eco148`` the worst setup path (+2.2 ps) lies inside the
-correlation array, and ``scan_en`` follows at +3.1 ps.
+correlation array, and ``scan_en`` follows at +3.1 ps. In ``eco152`` the
+``scan_en`` paths into the bridge are the worst of the block, and with the
+one into the correlation array's clock gate they are what keeps it from
+1.52 GHz.
 
 Coefficient pass-through
 ------------------------
@@ -195,16 +208,16 @@ released through a two-stage synchronizer inside the block, so the chip may
 assert and release them at any time and only has to deliver a clean level
 without glitches. The interface specification (Resets) gives each reset's
 minimum length, in edges of its own clock, and what it clears and keeps. At
-the two revisions' periods the minimum lengths come to the following.
+the three revisions' periods the minimum lengths come to the following.
 
-=============  ========  ===========  ===========  ==========================================
-reset          clock     base         ``eco148``   clears, in short
-=============  ========  ===========  ===========  ==========================================
-``rst_n``      clk       2.82 ns      2.70 ns      the decode pipe from command queue to
-                                                   output buffer, and the core's registers
-``csr_rst_n``  csr_clk   40 ns        40 ns        the ``csr_clk`` half of the register bridge
-``pt_rst_n``   clk       2.82 ns      2.70 ns      the pass-through's valid bits
-=============  ========  ===========  ===========  ==========================================
+=============  ========  ===========  ===========  ===========  ==========================================
+reset          clock     base         ``eco148``   ``eco152``   clears, in short
+=============  ========  ===========  ===========  ===========  ==========================================
+``rst_n``      clk       2.82 ns      2.70 ns      2.67 ns      the decode pipe from command queue to
+                                                                output buffer, and the core's registers
+``csr_rst_n``  csr_clk   40 ns        40 ns        40 ns        the ``csr_clk`` half of the register bridge
+``pt_rst_n``   clk       2.82 ns      2.70 ns      2.67 ns      the pass-through's valid bits
+=============  ========  ===========  ===========  ===========  ==========================================
 
 ``rst_n`` is the decode pipe's reset. The chip must apply it to the command
 source, the fetch and reconstruction together with the block, because the
@@ -230,27 +243,29 @@ Power and IR drop
 -----------------
 
 The figures are for the sustained workload run of the testbench at the slow
-corner (SS, 0.63 V, 100 C), with ``clk`` at 704 ps (676 ps for ``eco148``)
-and ``csr_clk`` at 10 ns.
+corner (SS, 0.63 V, 100 C), with ``clk`` at each revision's period (704.2,
+675.7 and 666.7 ps) and ``csr_clk`` at 10 ns.
 The register files have a typical view only, so their power is the view's
 figure plus the 1.5 mW per macro that the specification's IR-drop target takes,
 and it is an estimate. The activity comes from a simulation without cell
-delays, so glitch power is left out. The workload takes the same energy in
-both revisions (295 nJ), but ``eco148`` runs it in 1,241 ns instead of
-1,282 ns, so its power and drop are higher.
+delays, so glitch power is left out. The workload takes about the same energy
+in every revision (295 nJ, 297 nJ in ``eco152``), but the faster revisions
+run it in less time
+(1,282 ns in the base, 1,241 ns in ``eco148``, 1,231 ns in ``eco152``), so
+their power and drop are higher.
 
-=========================================  ===============  ===============
-figure                                     base             ``eco148``
-=========================================  ===============  ===============
-total power                                230.3 mW         237.6 mW
-standard cells                             44.4 mW          45.4 mW
-of which clock tree                        8.2 mW           8.5 mW
-register files (estimate)                  185.9 mW         192.3 mW
-leakage                                    5.7 mW           5.7 mW
-supply current                             366 mA           377 mA
-static drop, VDD                           1.93% (12.2 mV)  2.01% (12.7 mV)
-static drop, VSS                           1.79% (11.3 mV)  1.89% (11.9 mV)
-=========================================  ===============  ===============
+=========================================  ===============  ===============  ===============
+figure                                     base             ``eco148``       ``eco152``
+=========================================  ===============  ===============  ===============
+total power                                230.3 mW         237.6 mW         241.5 mW
+standard cells                             44.4 mW          45.4 mW          46.8 mW
+of which clock tree                        8.2 mW           8.5 mW           8.6 mW
+register files (estimate)                  185.9 mW         192.3 mW         194.7 mW
+leakage                                    5.7 mW           5.7 mW           5.8 mW
+supply current                             366 mA           377 mA           383 mA
+static drop, VDD                           1.93% (12.2 mV)  2.01% (12.7 mV)  2.03% (12.8 mV)
+static drop, VSS                           1.79% (11.3 mV)  1.89% (11.9 mV)  1.92% (12.1 mV)
+=========================================  ===============  ===============  ===============
 
 The static drop is the block's own, from its M9 supply pins down to the cell
 rails, with ideal supplies on all 23 straps of each net. The worst points lie
@@ -258,7 +273,7 @@ near (122.1, 34.3) um, in the channel between the two output register files.
 The drops of the chip's grid and the block's grid add. If the chip holds the total to 3% of
 0.63 V (18.9 mV) per rail, its own grid may drop at most 6.7 mV on VDD and
 7.6 mV on VSS up to the block's pins at this power. With ``eco148`` these
-budgets come to 6.2 mV and 7.0 mV.
+budgets come to 6.2 mV and 7.0 mV, and with ``eco152`` to 6.1 mV and 6.8 mV.
 
 Supply pins and routing layers
 ------------------------------
@@ -320,37 +335,54 @@ Revisions
 ---------
 
 The ``eco148`` revision is the routed base database with timing ECO rounds
-applied. A round may resize cells, swap their threshold flavour and insert
-buffers, and then routes incrementally. The RTL, macro placement, pins, power
-grid and outline are frozen, and the clock tree keeps its structure. Each
-round is proved equal to the frozen RTL and signed off again with the same
-limits at 675.7 ps. Both revisions therefore have the same outline, pins and
-supply pins and drop into the same slot, while the netlist, Liberty, SPEF, SDC
-and GDS differ.
+applied, and ``eco152`` is ``eco148``'s routed database with three more. A
+round may resize cells, swap their threshold flavour, insert buffers and
+resize clock-tree buffers in place, and then routes incrementally. The RTL,
+macro placement, pins, power grid and outline are frozen, and the clock tree
+keeps its structure. Each round is proved equal to the frozen RTL and signed
+off again with the same limits. All three revisions therefore have the same
+outline, pins and supply pins and drop into the same slot, while the netlist,
+Liberty, SPEF, SDC and GDS differ.
 
-===============================  =================  =====================
-figure                           base               ``eco148``
-===============================  =================  =====================
-``clk`` period                   704.2 ps           675.7 ps
-sign-off                         PASS (signoff-2)   PASS (release-1.0)
-setup slack, SS                  +15.0 ps           +2.2 ps
-hold slack, FF                   +8.2 ps            +4.9 ps
-``clk`` mean arrival, SS         249.8 ps           249.8 ps
-``clk`` mean arrival, TT         183.6 ps           183.6 ps
-``clk`` mean arrival, FF         147.0 ps           147.0 ps
-port skew ``clk``, SS/TT/FF      8.0/7.4/9.4 ps     8.0/7.4/9.4 ps
-SLVT share of standard cells     25.8% (checks-1)   25.9% (release-1.0)
-instances changed by the ECO     none               133 of 97,692 (0.14%)
-===============================  =================  =====================
+===============================  =================  =====================  =====================
+figure                           base               ``eco148``             ``eco152``
+===============================  =================  =====================  =====================
+``clk`` period                   704.2 ps           675.7 ps               666.7 ps
+sign-off                         PASS (signoff-2)   PASS (release-1.0)     PASS (release-1.1)
+setup slack, SS                  +15.0 ps           +2.2 ps                +2.6 ps
+hold slack, FF                   +8.2 ps            +4.9 ps                +3.0 ps
+``clk`` mean arrival, SS         249.8 ps           249.8 ps               250.2 ps
+``clk`` mean arrival, TT         183.6 ps           183.6 ps               183.8 ps
+``clk`` mean arrival, FF         147.0 ps           147.0 ps               147.2 ps
+``clk`` spread, SS               241.8 to 257.6 ps  241.8 to 257.6 ps      241.4 to 267.6 ps
+port skew ``clk``, SS/TT/FF      8.0/7.4/9.4 ps     8.0/7.4/9.4 ps         17.4/11.7/9.9 ps
+clock-pin slew, TT               37.5 ps            37.5 ps                50.5 ps
+SLVT share of standard cells     25.8% (checks-1)   25.9% (release-1.0)    26.6% (release-1.1)
+instances changed by the ECO     none               133 of 97,692 (0.14%)  1,193 of 97,692 (1.22%)
+===============================  =================  =====================  =====================
 
-The chip chooses ``eco148`` when it runs ``clk`` at 1.48 GHz for the 8K120
-profile, and the base revision otherwise. Both are delivered because that
-profile still awaits approval. Each revision is signed off at its own period
-only. All views must come from the chosen revision, and the chip's
-constraints at the block's boundary must use its period, because the port
-budgets are shares of that period. Since the outline, the pins and the supply
-pins are the same, the choice can be made late without touching the floorplan
-or the chip's power grid.
+The ``eco152`` row of instances counts every change from the base, eco148's
+included.
+
+The chip chooses a revision by the ``clk`` frequency that it runs: the base
+up to 1.42 GHz, ``eco148`` up to 1.48 GHz for the 8K120 profile, and
+``eco152`` up to 1.50 GHz. A faster revision draws more power, since it does
+the same work in less time (241.5 mW in ``eco152`` against 230.3 mW in the
+base), and it keeps less margin: ``eco148`` and ``eco152`` have under 3 ps of setup slack at
+SS and 3 to 5 ps of hold at FF, against 15 and 8 ps in the base. So the chip
+should take the slowest revision that meets its clock. Each revision is
+signed off at its own period only. All views must come from the chosen
+revision, and the chip's constraints at the block's boundary must use its
+period, because the port budgets are shares of that period. Since the
+outline, the pins and the supply pins are the same, the choice can be made
+late without touching the floorplan or the chip's power grid.
+
+``eco152`` does not reach the 1.52 GHz that it was aimed at. In functional
+mode ``scan_en`` has the port budget of a ``clk`` input and its paths into
+the register bridge's ``csr_clk`` flops are bound to one ``clk`` period, so
+at 657.9 ps its SLVT buffer tree misses by 2.6 ps. A chip that needs
+1.52 GHz needs a new layout with a scan enable tree built for it, or a
+later input budget for ``scan_en``.
 
 The ``fakeregfile_64x64`` register files have a typical view only, so every
 timing figure in either revision's Liberty view that passes through a register

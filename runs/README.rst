@@ -20,6 +20,18 @@ eco148-0      6ba1446     slack at 675.7   -4.9        -37.4       +8.2   -     
 eco148-1      785759a     slack, routing   +2.2        0           +4.9   -         0      -
 release-1.0   c1dca6a     base (PASS)      +15.0       0           +8.2   -         0      14,224
 release-1.0   c1dca6a     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
+eco152-0      cdcab20     slack at 657.9   -15.6       -1,215      +4.9   -         -      -
+eco152-1      cdcab20     slack, routing   -11.2       -270.4      +3.0   -         0      -
+eco152-2      cdcab20     slack, routing   -3.5        -62.3       +3.0   -         0      -
+eco152-3      cdcab20     slack, routing   -2.6        -67.4       +3.0   -         0      -
+eco152-4      cdcab20     slack, routing   -3.5        -60.8       +3.0   -         0      -
+grade-662     cdcab20     slack at 662.3   -0.009      -0.009      +3.0   -         -      -
+grade-667     cdcab20     slack at 666.7   +2.6        0           +3.0   -         -      -
+signoff-3     3807d7b     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
+release-1.1   164f960     base (PASS)      +15.0       0           +8.2   -         0      14,224
+release-1.1   4cff5c4     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
+release-1.1   4cff5c4     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
+release-1.1   164f960     eco152 at 657.9  -2.6        -67.4       +3.0   -         -      -
 ============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -48,10 +60,21 @@ Records:
 * eco148-1.rst: the first ECO round and the sign-off of eco148.
 * handoff-1.rst: the hand-off views of the base and their check.
 * release-1.0.rst: the release run of both revisions from a clean checkout.
+* eco152-0.rst: eco148's layout timed at 657.9 ps, with the classes of its
+  failing paths and the plan of rounds.
+* eco152-1.rst to eco152-4.rst: the eco152 rounds, each with sign-off's
+  slack; rounds 1 to 3 are kept, round 4 is not.
+* release-1.1.rst: the release run of the three revisions from a clean
+  checkout.
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its
-repair. eco148 rows are against 675.7 ps. GR marks figures at global route. A star marks a run whose flow settings
+repair. eco148 rows are against 675.7 ps. eco152 rows are against its
+target of 657.9 ps, except the grade runs (their period is in the stage
+column) and the revision's sign-off in release-1.1 (666.7 ps). The grade runs
+are ``signoff run --only slack`` on the round-3 layout at 1.51 and 1.50 GHz;
+grade-662 misses on one endpoint. signoff-3 is the first whole sign-off of eco152 at 666.7 ps,
+which wrote its row of runs/signoff.csv (release-1.1.rst). GR marks figures at global route. A star marks a run whose flow settings
 differed from that commit: signoff-1 ran the RTL of 3f0dd4c through the flow
 as it stood before 6ba1446, and ir-1 a ran 6ba1446 with the earlier grid. Area from signoff-1 on is the
 standard-cell area that sign-off reports, without macros.
