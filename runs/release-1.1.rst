@@ -17,10 +17,11 @@ It started at 14:44 UTC on 2026-12-24 and ended after 102 minutes with
 exit 2. At that commit ``make signoff`` built
 the three layouts one after the other (8 minutes) and then ran the sign-off
 runs of the three revisions, eco152's slack check at its target and the
-lane of own checks and hand-off views side by side. Four sign-off runs and
-the own checks needed more memory than the machine's 47 GB, and the kernel
-killed the sign-off runs of ``eco148`` and ``eco152`` about 50 minutes in
-(make: ``signoff-eco148 ... Killed``, ``signoff-eco152 ... Killed``). The
+lane of own checks and hand-off views side by side. About 50 minutes in,
+the sign-off runs of ``eco148`` and ``eco152`` were killed (make:
+``signoff-eco148 ... Killed``, ``signoff-eco152 ... Killed``), with the
+machine's 47 GB nearly used up by four sign-off runs, the own checks and a CI
+dry run beside them; we take memory to be the cause. The
 base's run, the target's slack check and the lane of own checks and views
 finished. Commit 4cff5c4 makes ``make signoff`` run the sign-off runs one at
 a time again, as release 1.0 did; it changes nothing else.
@@ -30,19 +31,24 @@ The two killed runs were made again from a second fresh clone, of commit
 
     make -k eco152 signoff-eco148 signoff-eco152 SIGNOFF_ARGS=--release
 
-Both runs started at 16:22 UTC, the ``eco148`` one in that clone and the
-``eco152`` one in a third fresh clone of the same commit
-(``make -k eco152 signoff-eco152 SIGNOFF_ARGS=--release``), so that the two
+The ``eco148`` run started at 16:12 UTC in that clone. To save an hour, the
+``eco152`` run started at 16:22 UTC in a third fresh clone of the same
+commit (``make -k eco152 signoff-eco152 SIGNOFF_ARGS=--release``), so the two
 ran side by side with the base's last minutes, under a watch that would have
-stopped the third clone's run had the free memory fallen under 3 GB. It did
-not fall under 15 GB. At the time of writing both were still running; their
-verdicts follow below.
+stopped the third clone's run had the free memory fallen under 3 GB. It never
+fell under 15 GB. Once ``eco148``'s verdict was printed (17:29 UTC), the
+second clone's make was stopped before it began its own ``eco152`` run;
+``eco148``'s report (report.json) was complete, with the verdict PASS and the
+release bars set. The third clone's run ended at 17:36 UTC
+after 74 minutes with exit 0.
 
 Verdicts::
 
     SIGNOFF PASS bdof: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bdof_eco148: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bdof_eco152_1500mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-All three layouts came out bit for bit as before in both clones: the
+All three layouts came out bit for bit as before in all three clones: the
 ``6_final.def`` of the base has the digest d5525219..., as in signoff-2 and
 release 1.0, ``eco148``'s b4082b5e..., as in release 1.0, and ``eco152``'s
 e4bd1ef7..., as in the working build whose whole sign-off (run signoff-3,
