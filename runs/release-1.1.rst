@@ -3,7 +3,9 @@ Release 1.1
 
 Release 1.1 signs off three revisions: the base at 1.42 GHz, ``eco148`` at
 1.48 GHz, and ``eco152``, made by three more ECO rounds on ``eco148``'s
-layout, at its grade of 1.50 GHz. Its release commit is 164f960.
+layout, at its grade of 1.50 GHz. Its release commit is 4cff5c4. The base's
+release sign-off ran on commit 164f960, which differs from it only in the
+order in which ``make signoff`` starts its runs.
 
 The run
 -------

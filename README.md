@@ -36,10 +36,10 @@ nets; clock-tree buffers stay black.
 
 ## Targets and results
 
-Figures come from release 1.1, commit 164f960, whose release run rebuilt all
-three revisions from clean clones and signed them off (the base there, eco148
-and eco152 from a clone of commit 4cff5c4, which changes only how
-`make signoff` orders its runs)
+Figures come from release 1.1, commit 4cff5c4, whose release run rebuilt all
+three revisions from clean clones and signed them off (eco148 and eco152 from
+clones of that commit, the base from a clone of commit 164f960, which differs
+only in how `make signoff` orders its runs)
 ([runs/release-1.1.rst](runs/release-1.1.rst); other records in
 [runs/](runs/)). The RTL is frozen at commit 3f0dd4c. The base layout is the
 flow's of commit 6ba1446, bit for bit, the eco148 layout lays the change
