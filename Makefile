@@ -36,11 +36,11 @@ route: $(BUILD)/route.def
 final: $(BUILD)/final.def $(BUILD)/layout.png
 
 # Content of each stage's inputs
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_func.sdc constraints/bdof_synth.sdc
-INPUTS_floorplan = $(NETLIST) constraints/bdof_func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_impl.sdc constraints/bdof_func.sdc constraints/bdof_synth.sdc
+INPUTS_floorplan = $(NETLIST) constraints/bdof_impl.sdc constraints/bdof_func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
 INPUTS_place = $(STAMPS)/floorplan.sum flow/config.mk flow/report_place.tcl flow/scan_stitch.tcl
-INPUTS_cts = $(BUILD)/place.def flow/config.mk flow/cts.tcl flow/cts_post.tcl constraints/bdof_func.sdc \
+INPUTS_cts = $(BUILD)/place.def flow/config.mk flow/cts.tcl flow/cts_post.tcl constraints/bdof_impl.sdc constraints/bdof_func.sdc \
              tools/flow.mk tools/repair.tcl
 INPUTS_groute = $(BUILD)/cts.def flow/config.mk flow/groute.tcl flow/groute_post.tcl tools/repair.tcl
 INPUTS_route = $(BUILD)/groute.def $(BUILD)/groute.txt flow/config.mk flow/route_gate.tcl
@@ -66,7 +66,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sum
 	rm -rf $(FLOW_WORK) $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/groute.sum $(STAMPS)/route.sum $(STAMPS)/final.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/bdof_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/bdof_impl.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	$(FLOW) 2_floorplan.odb.def
 	cp $(RESULTS)/2_floorplan.odb.def $@
@@ -169,7 +169,7 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	built=0; signed=0; \
 	$(MAKE) -k final eco148 eco152 || built=$$?; \
-	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target own-checks handoff || signed=$$?; \
+	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 signoff-eco152-target scan-en-slack own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
 signoff-base: final
@@ -185,6 +185,37 @@ signoff-eco152: eco152
 signoff-eco152-target: eco152
 	signoff run signoff/bdof_eco152_target.toml --only slack -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/bdof_eco152_target
+
+# Shift-mode slack of the paths from scan_en, setup and hold at every corner of each revision, timed with the
+# parasitics that the revision's sign-off run extracted. The same script under the functional constraints,
+# which hold scan_en low, finds no such path and must fail.
+.PHONY: scan-en-slack
+SCAN_EN_SIGNOFF_base := build/signoff/bdof
+SCAN_EN_SIGNOFF_eco148 := build/signoff/bdof_eco148
+SCAN_EN_SIGNOFF_eco152 := build/signoff/bdof_eco152
+SCAN_EN_DIR := build/scan_en
+scan-en-slack:
+	@mkdir -p $(SCAN_EN_DIR)
+	rm -f $(SCAN_EN_DIR)/summary.txt
+	for revision in base eco148 eco152; do \
+	  for corner in SS TT FF; do \
+	    case $$revision in base) results=$(HANDOFF_RESULTS_base); period=$(HANDOFF_PERIOD_base); \
+	      spef=$(SCAN_EN_SIGNOFF_base);; eco148) results=$(HANDOFF_RESULTS_eco148); \
+	      period=$(HANDOFF_PERIOD_eco148); spef=$(SCAN_EN_SIGNOFF_eco148);; eco152) \
+	      results=$(HANDOFF_RESULTS_eco152); period=$(HANDOFF_PERIOD_eco152); spef=$(SCAN_EN_SIGNOFF_eco152);; esac; \
+	    SLACK_CORNER=$$corner SLACK_DATABASE=$$results/6_final.odb SLACK_SPEF=$$spef/parasitics/$$corner.spef \
+	    SLACK_SDC=constraints/bdof_shift.sdc CLK_PERIOD_PS=$$period \
+	      $(PNR_COMMAND) scripts/scan_en_slack.tcl > $(SCAN_EN_DIR)/$${revision}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(SCAN_EN_DIR)/$${revision}_$$corner.log; exit 1; }; \
+	    grep '^SCAN_EN ' $(SCAN_EN_DIR)/$${revision}_$$corner.log | sed "s/^/$$revision $$corner /" \
+	      >> $(SCAN_EN_DIR)/summary.txt; \
+	  done; \
+	done
+	cat $(SCAN_EN_DIR)/summary.txt
+	SLACK_CORNER=SS SLACK_DATABASE=$(HANDOFF_RESULTS_base)/6_final.odb \
+	SLACK_SPEF=$(SCAN_EN_SIGNOFF_base)/parasitics/SS.spef SLACK_SDC=constraints/bdof_func.sdc \
+	CLK_PERIOD_PS=$(HANDOFF_PERIOD_base) bash scripts/expect_failure.sh $(SCAN_EN_DIR)/bad.log \
+	  'no timed path starts at scan_en' $(PNR_COMMAND) scripts/scan_en_slack.tcl | tail -n 2
 
 own-checks: final eco148 eco152
 	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \

@@ -86,6 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/bdof_impl.sdc",
       "constraints/bdof_func.sdc"
     ]
   },

@@ -7,7 +7,7 @@ HANDOFF_PERIOD_base := 704.2
 HANDOFF_RESULTS_eco148 := build/eco148/flow/results/asap7/bdof/eco148
 HANDOFF_PERIOD_eco148 := 675.7
 HANDOFF_RESULTS_eco152 := build/eco152/flow/results/asap7/bdof/eco152
-HANDOFF_PERIOD_eco152 := 666.7
+HANDOFF_PERIOD_eco152 := 657.9
 
 HANDOFF_REVISION ?= base
 HANDOFF_RESULTS := $(HANDOFF_RESULTS_$(HANDOFF_REVISION))
@@ -55,7 +55,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT_VIEWS)) &: $(HANDOFF_DIR)/bdof.odb 
 	  || { tail -n 20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
 # Timing views, one session a corner
-$(HANDOFF_DIR)/bdof_%.lib: $(HANDOFF_DIR)/bdof_%.spef $(HANDOFF_DIR)/bdof.odb flow/handoff_liberty.tcl \
+$(HANDOFF_DIR)/bdof_%.lib: $(HANDOFF_DIR)/bdof_%.spef $(HANDOFF_DIR)/bdof.odb flow/handoff_liberty.tcl flow/corner_libraries.tcl \
                            constraints/bdof_func.sdc
 	CLK_PERIOD_PS=$(HANDOFF_PERIOD) HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK) \
 	HANDOFF_DATABASE=$(HANDOFF_DIR)/bdof.odb HANDOFF_SPEF=$< HANDOFF_LIBERTY=$@ \
@@ -65,7 +65,7 @@ $(HANDOFF_DIR)/bdof_%.lib: $(HANDOFF_DIR)/bdof_%.spef $(HANDOFF_DIR)/bdof.odb fl
 
 # Constraints of each mode at the revision's period
 $(HANDOFF_DIR)/bdof_%.sdc: constraints/bdof_%.sdc $(HANDOFF_DIR)/bdof_ss.spef $(HANDOFF_DIR)/bdof.odb \
-                           flow/handoff_sdc.tcl
+                           flow/handoff_sdc.tcl flow/corner_libraries.tcl
 	CLK_PERIOD_PS=$(HANDOFF_PERIOD) HANDOFF_MODE=$* HANDOFF_DATABASE=$(HANDOFF_DIR)/bdof.odb \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/bdof_ss.spef HANDOFF_SDC=$@ \
 	  $(HANDOFF_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
@@ -74,7 +74,7 @@ $(HANDOFF_DIR)/bdof_%.sdc: constraints/bdof_%.sdc $(HANDOFF_DIR)/bdof_ss.spef $(
 # Views against their layout
 # Each corner's port timing comes from the routed database and its parasitics, under the constraints that
 # the view was written from.
-$(HANDOFF_CHECK)/port_timing_%.tsv: $(HANDOFF_DIR)/bdof_%.lib scripts/view_port_timing.tcl
+$(HANDOFF_CHECK)/port_timing_%.tsv: $(HANDOFF_DIR)/bdof_%.lib scripts/view_port_timing.tcl flow/corner_libraries.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DATABASE=$(HANDOFF_DIR)/bdof.odb VIEW_SPEF=$(HANDOFF_DIR)/bdof_$*.spef \
 	VIEW_SDC=$(HANDOFF_WORK)/liberty_$*.sdc VIEW_TIMING=$@ \

@@ -1,4 +1,7 @@
 # Cinnamon-BDOF functional mode (times in ps, loads in fF)
+# Sign-off's functional mode and the hand-off read this file as it stands, with the scan enable held low.
+# Synthesis, the layout flow and the ECO rounds read it through bdof_impl.sdc, which sets
+# bdof_scan_en_free first and so leaves the scan enable free; nothing else differs.
 
 # Core clock: 704.2 ps for the base revision, 675.7 ps for eco148, 657.9 ps for eco152
 if {[info exists ::env(CLK_PERIOD_PS)]} {
@@ -26,6 +29,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # Test mode is low in functional use, so each synchronized reset comes from its synchronizer and no path
 # runs from the test pin through the reset bypass into the resets and ready or acknowledge outputs.
 set_case_analysis 0 [get_ports test_mode]
+# Functional use holds the scan enable low, as it holds test mode: scan_en switches only in test, where shift
+# mode times it at the shift clocks. Held here, it drops the paths from scan_en into the scan flops and clock
+# gates, which no functional cycle uses, from the core clock's budget. The implementation constraints leave
+# it free (bdof_impl.sdc), so that the flow also builds and repairs those paths.
+if {![info exists bdof_scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -67,8 +77,8 @@ set_output_delay {*}$csr -max [expr {0.45 * $csr_period}] $csr_outputs
 set_output_delay {*}$csr -min 0 $csr_outputs
 
 # Scan ports
-# The scan enable stays free here, so that the flow times and repairs the shift paths too. Chain 15 runs
-# on csr_clk and the other fifteen on clk.
+# The scan enable keeps its port budget, which times it where the implementation constraints leave it free.
+# Chain 15 runs on csr_clk and the other fifteen on clk.
 set scan_core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                                  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
                                  scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

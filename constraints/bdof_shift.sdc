@@ -7,9 +7,9 @@ create_clock -name csr_clk -period $shift_period [get_ports csr_clk]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks {clk csr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
 
-# Shift state
-# Shift holds the scan enable high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test state
+# The scan enable is not held here: the tester switches it between shift and capture, so this mode times its
+# paths into every scan flop and clock gate, and the capture paths beside the shift paths, at the shift clocks.
 # Test mode stays high throughout test, so each synchronized reset follows its reset pin.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -51,6 +51,14 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $port_delay $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
+# Scan enable
+# The tester sets the scan enable against both clocks, since chain 15 shifts on csr_clk and the other fifteen
+# on clk. It gets the port budget against each, the second added to the first.
+set_input_delay {*}$core_clock -max $port_delay [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$csr_clock -max $port_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$csr_clock -min 0 -add_delay [get_ports scan_en]
+
 # Register port clock ports, with scan chain 15
 set csr_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[15] csr_rst_n}]
 set csr_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
@@ -73,6 +81,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks csr_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 # Hold is not checked from csr_clk to clk for the same reason.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+
+# Scan enable across the clocks
+# The scan enable's budget against clk also reaches the csr_clk scan flops, and its budget against csr_clk the
+# clk flops and clock gates. The tester holds scan_en for a whole shift period around each switch, and each
+# flop takes it at its own clock's next edge, so these pairings need only settle within one shift period.
+# The input port starts these paths, so the exception names the pins that its net drives, which every one of
+# them runs through.
+set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -through $scan_en_loads \
+    -to [get_clocks csr_clk]
+# The same bound from its budget against csr_clk into the clk flops and clock gates. Hold on both pairings is
+# left out by the hold exceptions between the two clocks above, as for every crossing.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks csr_clk] -through $scan_en_loads \
+    -to [get_clocks clk]
 
 # Reset synchronizers in test mode
 # In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops

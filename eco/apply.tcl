@@ -125,7 +125,7 @@ check_placement
 
 # Constraints at the revision's period, for the final report
 set ::clock_tree_built 1
-read_sdc $::env(BDOF_FUNC_SDC)
+read_sdc $::env(BDOF_IMPL_SDC)
 set_propagated_clock [all_clocks]
 write_sdc $::env(ECO_OUT_SDC)
 write_db $::env(ECO_OUT_ODB)

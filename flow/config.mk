@@ -5,7 +5,7 @@ BDOF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export DESIGN_NAME = bdof
 export DESIGN_NICKNAME = bdof
 export PLATFORM = asap7
-export SDC_FILE = $(BDOF_ROOT)/constraints/bdof_func.sdc
+export SDC_FILE = $(BDOF_ROOT)/constraints/bdof_impl.sdc
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export NUM_CORES = 8
 
@@ -59,6 +59,8 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
                   -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none -max_skew 40
 # Timing is repaired in the hook, once the constraints are read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export BDOF_IMPL_SDC = $(BDOF_ROOT)/constraints/bdof_impl.sdc
+# The change-list generators time the functional constraints, as sign-off does.
 export BDOF_FUNC_SDC = $(BDOF_ROOT)/constraints/bdof_func.sdc
 
 # Routing

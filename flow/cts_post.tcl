@@ -182,7 +182,7 @@ puts "Clock tree: scan_en rebuilt, [llength $old_cells] chain cells out, [llengt
 # Constraints again, with the tree in place
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-source $::env(BDOF_FUNC_SDC)
+source $::env(BDOF_IMPL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

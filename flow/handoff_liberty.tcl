@@ -1,18 +1,13 @@
 # Timing view of the routed bdof at one corner
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(HANDOFF_CORNER)
 set work $::env(HANDOFF_WORK)
 
 # Libraries of this corner alone
 # With several corners loaded, the fast view would take the slow corner's clock-to-output.
 set process [dict get {ss SS tt TT ff FF} $corner]
-foreach family {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-    foreach flavour {LVT SLVT RVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavour}_${process}_nldm] $family]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+source flow/corner_libraries.tcl
+read_corner_libraries $process
 
 read_db $::env(HANDOFF_DATABASE)
 

@@ -1,19 +1,13 @@
 # Constraints of one mode, as the routed bdof resolves them
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Libraries of every corner
 # Port budgets count from the register nearest the mean clock arrival at every corner loaded, so all three
 # are loaded for a reference that serves each of them.
 define_corners ss tt ff
+source flow/corner_libraries.tcl
 foreach {corner process} {ss SS tt TT ff FF} {
-    foreach family {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-        foreach flavour {LVT SLVT RVT} {
-            read_liberty -corner $corner \
-                $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavour}_${process}_nldm] $family]
-        }
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_corner_libraries $process $corner
 }
 
 read_db $::env(HANDOFF_DATABASE)

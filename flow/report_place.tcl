@@ -8,7 +8,7 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(STAGE_ODB)
-read_sdc constraints/bdof_func.sdc
+read_sdc constraints/bdof_impl.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,16 +1,11 @@
 # Port timing of the routed bdof at one corner, for comparison with its timing view
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 
 # Libraries of this corner alone
 set process [dict get {ss SS tt TT ff FF} $corner]
-foreach family {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-    foreach flavour {LVT SLVT RVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavour}_${process}_nldm] $family]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+source flow/corner_libraries.tcl
+read_corner_libraries $process
 
 # Routed design under the constraints that its view was written from
 read_db $::env(VIEW_DATABASE)

@@ -1,0 +1,14 @@
+# Cell libraries of one process corner (SS, TT or FF), every flavour, and the register file's view. With a
+# corner name they are read into that analysis corner of a multi-corner session.
+proc read_corner_libraries {process {corner ""}} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    set into [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach family {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz
+                    SEQ_%_220123.lib} {
+        foreach flavour {LVT SLVT RVT} {
+            read_liberty {*}$into \
+                $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${flavour}_${process}_nldm] $family]
+        }
+    }
+    read_liberty {*}$into $platform/lib/NLDM/fakeregfile_64x64.lib
+}
