@@ -41,7 +41,7 @@ set_design_rules -same_polarity -keep_macros
 
 # Design
 read_rtl -top bdof -ignore_assertions {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/bdof_func.sdc
+read_sdc -read_dir /opt/signoff constraints/bdof_impl.sdc
 read_sdc constraints/bdof_synth.sdc
 
 synthesize -effort medium -stages $out_dir/stages
