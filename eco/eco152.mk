@@ -1,31 +1,28 @@
-# eco152: the ECO revision that aims at 1.52 GHz, made by timing ECO rounds on eco148's routed layout. The
-# rounds are written and laid at that target, and the revision is signed off at its grade of 1.50 GHz.
+# eco152: the 1.52 GHz revision, made by timing ECO rounds on eco148's routed layout. The rounds are written,
+# laid and signed off at 657.9 ps.
 
 ECO152_BUILD := build/eco152
 ECO152_STAMPS := $(ECO152_BUILD)/stamps
 ECO152_WORK := $(CURDIR)/$(ECO152_BUILD)/flow
 ECO152_RESULTS := $(ECO152_WORK)/results/asap7/bdof/eco152
 ECO152_TARGET_PS := 657.9
-ECO152_PERIOD_PS := 666.7
 ECO152_START_ODB := $(ECO_RESULTS)/6_final.odb
 ECO152_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ECO152_WORK) FLOW_VARIANT=eco152 SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
                DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-ECO152_ROUNDS := 3
+ECO152_ROUNDS := 6
 ECO152_LAST := $(ECO152_BUILD)/round$(ECO152_ROUNDS).odb
 
 .PHONY: eco152 eco152-round0 eco152-paths
 
-eco152: $(ECO152_BUILD)/final.def $(ECO152_BUILD)/design.json $(ECO152_BUILD)/design_target.json
+eco152: $(ECO152_BUILD)/final.def $(ECO152_BUILD)/design.json
 
-# The design description at the grade's core clock, for the revision's sign-off, and at the target, for the
-# rounds and the target's slack check
-$(ECO152_BUILD)/design.json $(ECO152_BUILD)/design_target.json: design.json
+# The design description at the revision's core clock, for its sign-off and the rounds' slack checks
+$(ECO152_BUILD)/design.json: design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  [clock.update(period_ns=round($(if $(findstring target,$@),$(ECO152_TARGET_PS),$(ECO152_PERIOD_PS)) / 1000, 4), \
-	                target_ns=round($(if $(findstring target,$@),$(ECO152_TARGET_PS),$(ECO152_PERIOD_PS)) / 1000, 4)) \
+	  [clock.update(period_ns=round($(ECO152_TARGET_PS) / 1000, 4), target_ns=round($(ECO152_TARGET_PS) / 1000, 4)) \
 	   for clock in design["clocks"] if clock["port"] == "clk"]; json.dump(design, sys.stdout, indent=2)' > $@
 
 # Rounds
@@ -36,11 +33,16 @@ ECO152_IN_ODB_2 := $(ECO152_BUILD)/round1.odb
 ECO152_IN_ODB_3 := $(ECO152_BUILD)/round2.odb
 ECO152_IN_ODB_4 := $(ECO152_BUILD)/round3.odb
 ECO152_IN_ODB_5 := $(ECO152_BUILD)/round4.odb
+# Round 6 starts from round 3 again: round 4 is not kept and round 5 was not laid.
+ECO152_IN_ODB_6 := $(ECO152_BUILD)/round3.odb
+ECO152_IN_ODB_7 := $(ECO152_BUILD)/round6.odb
 INPUTS_eco152_1 = $(ECO_BUILD)/final.def eco/apply.tcl eco/eco152_round1.changes
 INPUTS_eco152_2 = $(ECO152_STAMPS)/eco152_1.sum eco/apply.tcl eco/eco152_round2.changes
 INPUTS_eco152_3 = $(ECO152_STAMPS)/eco152_2.sum eco/apply.tcl eco/eco152_round3.changes
 INPUTS_eco152_4 = $(ECO152_STAMPS)/eco152_3.sum eco/apply.tcl eco/eco152_round4.changes
 INPUTS_eco152_5 = $(ECO152_STAMPS)/eco152_4.sum eco/apply.tcl eco/eco152_round5.changes
+INPUTS_eco152_6 = $(ECO152_STAMPS)/eco152_3.sum eco/apply.tcl eco/eco152_round6.changes
+INPUTS_eco152_7 = $(ECO152_STAMPS)/eco152_6.sum eco/apply.tcl eco/eco152_round7.changes
 $(ECO152_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(strip $(INPUTS_$*))" && sha256sum $(INPUTS_$*) > $@.new
@@ -51,6 +53,8 @@ $(ECO152_STAMPS)/eco152_2.sum: $(ECO152_BUILD)/round1.odb
 $(ECO152_STAMPS)/eco152_3.sum: $(ECO152_BUILD)/round2.odb
 $(ECO152_STAMPS)/eco152_4.sum: $(ECO152_BUILD)/round3.odb
 $(ECO152_STAMPS)/eco152_5.sum: $(ECO152_BUILD)/round4.odb
+$(ECO152_STAMPS)/eco152_6.sum: $(ECO152_BUILD)/round3.odb
+$(ECO152_STAMPS)/eco152_7.sum: $(ECO152_BUILD)/round6.odb
 $(ECO152_BUILD)/round%.odb: $(ECO152_STAMPS)/eco152_%.sum
 	@mkdir -p $(ECO152_BUILD)
 	CLK_PERIOD_PS=$(ECO152_TARGET_PS) ECO_IN_ODB=$(abspath $(ECO152_IN_ODB_$*)) \
@@ -77,7 +81,7 @@ $(ECO152_BUILD)/final.def: $(ECO152_STAMPS)/eco152_final.sum
 # Run by hand: sign-off's slack check of eco148's layout at the new period, and the failing paths with their
 # cells, timed with the parasitics that it extracted.
 ECO152_ROUND0 := build/signoff/eco152-round0
-eco152-round0: eco148 $(ECO152_BUILD)/design_target.json
+eco152-round0: eco148 $(ECO152_BUILD)/design.json
 	signoff run signoff/bdof_eco152_round0.toml --only slack -j 8 --out $(ECO152_ROUND0) || true
 	test -f $(ECO152_ROUND0)/parasitics/SS.spef -a -f $(ECO152_ROUND0)/parasitics/FF.spef
 
@@ -107,6 +111,10 @@ ECO152_LIST_ODB_4 := $(abspath $(ECO152_BUILD))/round3.odb
 ECO152_LIST_SPEF_4 := $(abspath build/signoff/eco152-r3)/parasitics
 ECO152_LIST_ODB_5 := $(abspath $(ECO152_BUILD))/round4.odb
 ECO152_LIST_SPEF_5 := $(abspath build/signoff/eco152-r4)/parasitics
+ECO152_LIST_ODB_6 := $(abspath $(ECO152_BUILD))/round3.odb
+ECO152_LIST_SPEF_6 := $(abspath build/signoff/eco152-t0)/parasitics
+ECO152_LIST_ODB_7 := $(abspath $(ECO152_BUILD))/round6.odb
+ECO152_LIST_SPEF_7 := $(abspath build/signoff/eco152-r6)/parasitics
 
 eco152-list-%:
 	@mkdir -p $(ECO152_BUILD)/lists

@@ -12,6 +12,20 @@ proc keep_clock_tree {block} {
     set_dont_touch [get_cells [lsort -unique $tree_cells]]
 }
 
+# Start of a round: the repair's settings, the clock tree kept, the state before any change and the slack
+# that the round starts from. Returns the snapshot that write_changes compares against.
+proc begin_round {block} {
+    if {[info exists ::env(ECO_REPAIR_SETTINGS_TCL)]} {
+        uplevel #0 [list source $::env(ECO_REPAIR_SETTINGS_TCL)]
+    }
+    keep_clock_tree $block
+    set before [snapshot $block]
+    report_worst_slack -max -digits 4
+    report_worst_slack -min -digits 4
+    report_tns -digits 4
+    return $before
+}
+
 # Master and signal nets of every instance
 proc snapshot {block} {
     set found {}
@@ -217,6 +231,25 @@ proc leaf_slacks {clocks inputs} {
          [worst_slack_of [find_timing_paths -path_delay max -corner slow -from $clocks]] \
          [worst_slack_of [find_timing_paths -path_delay min -corner fast -to $inputs]] \
          [worst_slack_of [find_timing_paths -path_delay min -corner fast -from $clocks]]
+}
+
+# Clock leaves of the core clock that drive a register at either end of a path under target_ps at the slow
+# corner. The csr_clk flops are left out by the leaf buffers' names.
+proc late_clock_leaves {target_ps} {
+    set leaves {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $target_ps] {
+        foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[get_property $end is_port]} continue
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+            if {$clock_pin eq ""} continue
+            set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+            if {$driver eq ""} continue
+            set leaf [get_full_name [get_cells -of_objects $driver]]
+            if {[string match clkbuf_leaf_*__* $leaf]} { lappend leaves $leaf }
+        }
+    }
+    return [lsort -unique $leaves]
 }
 
 # Useful skew

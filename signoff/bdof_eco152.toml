@@ -1,9 +1,6 @@
-# Cinnamon-BDOF eco152: the ECO revision on eco148's routed layout that aimed at 1.52 GHz (657.9 ps). Its
-# rounds leave the scan enable 2.6 ps short there, so it is signed off at its grade of 1.50 GHz (666.7 ps).
-# The target has a configuration of its own, bdof_eco152_target.toml.
+# Cinnamon-BDOF eco152: the 1.52 GHz revision (657.9 ps), made by ECO rounds on eco148's routed layout.
 include = ["signoff/bdof.limits.toml", "signoff/bdof_common.toml"]
-name = "bdof_eco152_1500mhz"
-# design.json with the core clock at 666.7 ps, written by the eco152 make target
+# design.json with the core clock at 657.9 ps, written by the eco152 make target
 design = "build/eco152/design.json"
 
 [vars]
@@ -12,16 +9,16 @@ revision = "eco152"
 [[mode]]
 name = "func"
 sdc = ["constraints/bdof_func.sdc"]
-vars = { CLK_PERIOD_PS = "666.7" }
+vars = { CLK_PERIOD_PS = "657.9" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bdof_shift.sdc"]
-vars = { CLK_PERIOD_PS = "666.7" }
+vars = { CLK_PERIOD_PS = "657.9" }
 
 [[goal]]
 figure = "period_ns"
-max = 0.6667
+max = 0.6579
 
 [files]
 synth = "build/bdof/synth/bdof.v"

@@ -1,7 +1,7 @@
 # Cinnamon-BDOF: eco148's routed layout timed at the eco152 period, before any eco152 round. Only its slack
 # check is run (make eco152-round0), and the change lists of the first round read the parasitics that it extracts.
 include = ["signoff/bdof.limits.toml", "signoff/bdof_common.toml"]
-design = "build/eco152/design_target.json"
+design = "build/eco152/design.json"
 
 [vars]
 revision = "eco152-round0"

@@ -1,0 +1,46 @@
+# eco152 round 6: the register paths at 1.52 GHz once functional timing holds the scan enable low, timed with
+# the parasitics that sign-off extracted from round 3. Writes the change list that apply.tcl lays on round 3;
+# round 4 is not kept and round 5 was not laid. Round 7 runs this script again on round 6, with its own margin.
+if {![info exists margin]} {
+    set margin 3
+}
+if {![info exists round]} {
+    set round 6
+    set base_round 3
+}
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] lists.tcl]
+set block [ord::get_db_block]
+set before [begin_round $block]
+report_checks -path_delay max -corner slow -group_path_count 20 -format end -digits 4
+
+# Register paths, up to the margin
+# With scan_en held low, sign-off leaves one register path late on round 3: the correlation array's column
+# select into a gradient register (-1.2 ps). Sizes and flavours first, as in the rounds before, on every path
+# under the margin, with hold kept at 3 ps.
+repair_timing -setup -setup_margin $margin -sequence size,swap -skip_last_gasp
+report_worst_slack -max -digits 4
+foreach pass {1 2} {
+    swap_paths 600 $margin 3
+    upsize_paths 600 $margin 3
+    report_worst_slack -max -digits 4
+}
+
+# Useful skew at the core clock's leaves of what is still under the margin
+set leaves [late_clock_leaves $margin]
+puts "clock leaves of paths under $margin ps: [llength $leaves]"
+if {[llength $leaves]} {
+    unset_dont_touch [get_cells $leaves]
+    skew_leaves_best $leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 3 $margin 0.3 1
+    set_dont_touch [get_cells $leaves]
+    report_worst_slack -max -digits 4
+}
+
+report_worst_slack -min -digits 4
+report_tns -digits 4
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 4
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 4
+
+write_changes $block $before "eco152 round $round on round $base_round, written by eco/eco152_round$round.tcl"
