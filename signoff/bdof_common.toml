@@ -1,4 +1,8 @@
-# Cinnamon-BDOF: scan, crossings, reserved inputs and the register file model, shared by both revisions
+# Cinnamon-BDOF: scan, crossings, reserved inputs and the register file model, shared by every revision
+
+# Time-outs three times the default. Shift mode leaves scan_en free, so it times the capture paths beside the
+# shift paths, and its single-threaded timing audit at SS ran past the default hour beside other runs.
+patience = 3
 
 [[macro]]
 name = "fakeregfile_64x64"
