@@ -86,15 +86,22 @@ set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 # The scan enable's budget against clk also reaches the csr_clk scan flops, and its budget against csr_clk the
 # clk flops and clock gates. The tester holds scan_en for a whole shift period around each switch, and each
 # flop takes it at its own clock's next edge, so these pairings need only settle within one shift period.
-# The input port starts these paths, so the exception names the pins that its net drives, which every one of
-# them runs through.
-set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -through $scan_en_loads \
-    -to [get_clocks csr_clk]
+# The input port starts these paths, so the bounds name their ends: the timing checks that scan_en reaches,
+# split by the clock of their register or gate. Only scan_en reaches a scan enable pin.
+set scan_en_csr_ends {}
+set scan_en_clk_ends {}
+set csr_registers [all_registers -clock csr_clk -cells]
+foreach end [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[lsearch -exact $csr_registers [get_cells -of_objects $end]] >= 0} {
+        lappend scan_en_csr_ends $end
+    } else {
+        lappend scan_en_clk_ends $end
+    }
+}
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $scan_en_csr_ends
 # The same bound from its budget against csr_clk into the clk flops and clock gates. Hold on both pairings is
 # left out by the hold exceptions between the two clocks above, as for every crossing.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks csr_clk] -through $scan_en_loads \
-    -to [get_clocks clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks csr_clk] -to $scan_en_clk_ends
 
 # Reset synchronizers in test mode
 # In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops
