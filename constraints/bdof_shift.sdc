@@ -86,12 +86,17 @@ set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 # The scan enable's budget against clk also reaches the csr_clk scan flops, and its budget against csr_clk the
 # clk flops and clock gates. The tester holds scan_en for a whole shift period around each switch, and each
 # flop takes it at its own clock's next edge, so these pairings need only settle within one shift period.
-# The input port starts these paths, so the bounds name their ends: the timing checks that scan_en reaches,
-# split by the clock of their register or gate. Only scan_en reaches a scan enable pin.
+# The input port starts these paths, so the bounds name their ends: the scan enable pins that scan_en
+# reaches, of scan flops and clock gates, split by the clock of their register or gate. Only scan_en reaches
+# a scan enable pin. The ECO revisions leave a few unloaded buffers in its tree, whose outputs end its fanout
+# too; they are no timing checks and stay out.
 set scan_en_csr_ends {}
 set scan_en_clk_ends {}
 set csr_registers [all_registers -clock csr_clk -cells]
 foreach end [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {![string match */SE [get_full_name $end]]} {
+        continue
+    }
     if {[lsearch -exact $csr_registers [get_cells -of_objects $end]] >= 0} {
         lappend scan_en_csr_ends $end
     } else {
