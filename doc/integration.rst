@@ -15,18 +15,24 @@ We deliver three revisions with the same outline, pins, power grid and macro
 placement. The base revision runs ``clk`` at 1.42 GHz (704.2 ps). The
 ``eco148`` revision runs it at 1.48 GHz (675.7 ps) and is made by timing ECO
 on the routed base. The ``eco152`` revision is made by further timing ECO
-rounds on ``eco148``'s layout. It was aimed at 1.52 GHz (657.9 ps), missed
-that by 2.6 ps, and is signed off at 1.50 GHz (666.7 ps), its grade. Unless a
+rounds on ``eco148``'s layout and runs it at 1.52 GHz (657.9 ps). Unless a
 table says otherwise, the figures below are those of the base revision, taken
 from its whole sign-off run (signoff-2, the layout of commit 6ba1446 with the
 RTL of commit 3f0dd4c) and from that run's timing reports. The figures of
 ``eco148`` come from the release run of release 1.0 (runs/release-1.0.rst),
-which signed off both of the first revisions at commit c1dca6a, and those of
-``eco152`` from the release run of release 1.1 (runs/release-1.1.rst,
-commits 164f960 and 4cff5c4), each with its timing reports. The release runs rebuilt the base
-layout bit for bit and gave the same base figures as signoff-2, and release
-1.1 gave the same ``eco148`` figures as release 1.0, so the columns compare
-like with like.
+which signed off both of the first revisions at commit c1dca6a. The release
+runs rebuilt the base layout bit for bit and gave the same base figures as
+signoff-2, so the columns compare like with like.
+
+The functional constraints now hold ``scan_en`` low (see Scan), which
+changes timing figures but no layout. The port timing figures below come from
+sign-off's slack checks on the new constraints: run constraints-1 for the
+base and ``eco148`` (commit 58fb2b1) and run eco152-r6 for ``eco152`` at
+657.9 ps (``eco152``'s round 6, configured from commit e1f7afe). ``eco152``'s
+power and drop come from runs record-3 and eco152-ir at 657.9 ps. ``eco152``
+at 1.52 GHz has passed those checks but not yet a whole sign-off run; its
+other figures (clock tree, arrivals, hand-off view checks) are those of its
+layout, which round 6 changed in four cells off the clock tree.
 
 Pins
 ----
@@ -118,24 +124,41 @@ The hold slack of the first pass-through stage depends on that driver. Timed
 from the hand-off views with no driver, the worst hold at ``pt_in_data`` is
 -2.8 ps at SS, -1.0 ps at TT and -1.1 ps at FF (``pt_in_data[224]`` and
 ``[360]``, runs/handoff-1.rst), where sign-off with the BUFx2 gives +16.6 ps
-at FF. In ``eco148`` the figures are the same. In ``eco152`` they are -4.2 ps
-at SS, -1.9 ps at TT and -2.3 ps at FF on the same pins (the view runs of
-release 1.1), where sign-off gives +16.9 ps at FF. A chip that drives these
+at FF. In ``eco148`` the figures are the same. In ``eco152`` they are
+-4.2 ps at SS, -1.9 ps at TT and -2.3 ps at FF on the same pins (the view runs of handoff-2), where sign-off gives
++17.1 ps at FF. A chip that drives these
 pins with a faster edge than a BUFx2 through its wire must add that hold on
 its side.
+
+The SPEF views are the router's own extraction, not sign-off's. Timed with
+them and no board driver, the views' register paths read worse than at
+sign-off: the worst setup at SS is +15.4 ps in the base, -4.7 ps in
+``eco148`` and -9.5 ps in ``eco152``, inside the correlation array (runs
+handoff-2, as in release 1.1 for ``eco148``), where sign-off's extraction
+passes each revision. A chip that times the block flat with these SPEF files
+will see those paths; the Liberty views are written from the same sessions
+and carry their port timing, not the inner register paths.
 
 ==================================  =========  =====  ==========  ==========  ==========
 ports                               clock      share  base        ``eco148``  ``eco152``
 ==================================  =========  =====  ==========  ==========  ==========
-``cmd_*``, ``fetch_*``, ``out_*``   clk        40%    281.7 ps    270.3 ps    266.7 ps
-``pt_in_*``, ``pt_out_*``,          clk        50%    352.1 ps    337.9 ps    333.4 ps
+``cmd_*``, ``fetch_*``, ``out_*``   clk        40%    281.7 ps    270.3 ps    263.2 ps
+``pt_in_*``, ``pt_out_*``,          clk        50%    352.1 ps    337.9 ps    329.0 ps
 ``pt_rst_n``
 ``reg_*``                           csr_clk    45%    4.5 ns      4.5 ns      4.5 ns
-``scan_en``, ``test_mode``,         clk        40%    281.7 ps    270.3 ps    266.7 ps
+``scan_en``, ``test_mode``,         clk        40%    281.7 ps    270.3 ps    263.2 ps
 chains 0 to 14
 chain 15                            csr_clk    40%    4.0 ns      4.0 ns      4.0 ns
 every port, scan shift              both       40%    4.0 ns      4.0 ns      4.0 ns
+``scan_en``, scan shift             clk and    40%    4.0 ns      4.0 ns      4.0 ns
+                                    csr_clk
 ==================================  =========  =====  ==========  ==========  ==========
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis, so their budgets there time nothing; the chip must hold both low in
+functional use. In shift mode ``scan_en`` has its budget against each clock,
+and its paths into the other clock's flops are bound by one shift period
+(10 ns) with no hold check.
 
 ``rst_n`` and ``csr_rst_n`` have no budget in functional mode. They are bound
 only by a maximum delay of one ``clk`` period from the pin to their
@@ -146,29 +169,27 @@ The block fixes the hold of its own inputs against a minimum input delay of
 0. Its outputs are checked with a minimum output delay of 0 too, so a
 neighbour whose input register needs more hold than its wire gives must fix
 that on its side. The worst slack at each interface, over its inputs and
-outputs, was as follows (signoff-2 for the base, release 1.0 for ``eco148``
-and release 1.1 for ``eco152``, each at its own period).
+outputs, was as follows in functional mode (constraints-1 for the base and
+``eco148``, eco152-r6 for ``eco152``, each at its own period).
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 ports                       setup, SS   setup, SS   setup, SS   hold, FF    hold, FF    hold, FF
                             base        ``eco148``  ``eco152``  base        ``eco148``  ``eco152``
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-``cmd_*``                   +59.5 ps    +43.0 ps    +36.8 ps    +13.8 ps    +13.9 ps    +14.4 ps
-``fetch_*``                 +54.2 ps    +37.5 ps    +31.4 ps    +15.4 ps    +15.6 ps    +15.8 ps
-``out_*``                   +54.9 ps    +38.2 ps    +32.3 ps    +18.4 ps    +18.6 ps    +18.7 ps
-``pt_in_*``, ``pt_out_*``   +46.4 ps    +32.7 ps    +27.8 ps    +16.6 ps    +16.8 ps    +16.9 ps
-``pt_rst_n``                +50.7 ps    +36.9 ps    +31.6 ps
+``cmd_*``                   +59.5 ps    +43.0 ps    +31.8 ps    +13.8 ps    +13.9 ps    +14.6 ps
+``fetch_*``                 +54.2 ps    +37.5 ps    +26.4 ps    +15.4 ps    +15.6 ps    +16.0 ps
+``out_*``                   +54.9 ps    +38.2 ps    +27.3 ps    +18.4 ps    +18.6 ps    +18.9 ps
+``pt_in_*``, ``pt_out_*``   +46.4 ps    +32.7 ps    +23.8 ps    +16.6 ps    +16.8 ps    +17.1 ps
+``pt_rst_n``                +50.7 ps    +36.9 ps    +27.5 ps
 ``reg_*``                   +4,943 ps   +4,939 ps   +4,940 ps   +9.3 ps     +9.5 ps     +9.8 ps
-``scan_*``, ``test_mode``   +15.0 ps    +3.1 ps     +2.6 ps     +11.3 ps    +13.7 ps    +14.0 ps
+``scan_in``, ``scan_out``   +145.2 ps   +128.6 ps   +116.7 ps   +11.3 ps    +13.7 ps    +14.0 ps
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The ``scan_en`` figure is the bound of one ``clk`` period on its path into the
-register bridge's ``csr_clk`` flops. In the base it is also the block's worst
-setup slack. In ``eco148`` the worst setup path (+2.2 ps) lies inside the
-correlation array, and ``scan_en`` follows at +3.1 ps. In ``eco152`` the
-``scan_en`` paths into the bridge are the worst of the block, and with the
-one into the correlation array's clock gate they are what keeps it from
-1.52 GHz.
+With ``scan_en`` held low, the scan row times only the chains' inputs and
+outputs at the core clock's budget (chain 15 at ``csr_clk``'s). In shift mode
+``scan_en``'s paths keep over 5.3 ns of setup at every corner in each
+revision, and at least 9.2 ps of hold at FF, into the register bridge's scan
+flops (``make scan-en-slack``, run scan-en-1, README).
 
 Coefficient pass-through
 ------------------------
@@ -213,10 +234,10 @@ the three revisions' periods the minimum lengths come to the following.
 =============  ========  ===========  ===========  ===========  ==========================================
 reset          clock     base         ``eco148``   ``eco152``   clears, in short
 =============  ========  ===========  ===========  ===========  ==========================================
-``rst_n``      clk       2.82 ns      2.70 ns      2.67 ns      the decode pipe from command queue to
+``rst_n``      clk       2.82 ns      2.70 ns      2.63 ns      the decode pipe from command queue to
                                                                 output buffer, and the core's registers
 ``csr_rst_n``  csr_clk   40 ns        40 ns        40 ns        the ``csr_clk`` half of the register bridge
-``pt_rst_n``   clk       2.82 ns      2.70 ns      2.67 ns      the pass-through's valid bits
+``pt_rst_n``   clk       2.82 ns      2.70 ns      2.63 ns      the pass-through's valid bits
 =============  ========  ===========  ===========  ===========  ==========================================
 
 ``rst_n`` is the decode pipe's reset. The chip must apply it to the command
@@ -244,27 +265,27 @@ Power and IR drop
 
 The figures are for the sustained workload run of the testbench at the slow
 corner (SS, 0.63 V, 100 C), with ``clk`` at each revision's period (704.2,
-675.7 and 666.7 ps) and ``csr_clk`` at 10 ns.
+675.7 and 657.9 ps) and ``csr_clk`` at 10 ns.
 The register files have a typical view only, so their power is the view's
 figure plus the 1.5 mW per macro that the specification's IR-drop target takes,
 and it is an estimate. The activity comes from a simulation without cell
 delays, so glitch power is left out. The workload takes about the same energy
-in every revision (295 nJ, 297 nJ in ``eco152``), but the faster revisions
+in every revision (295 nJ, 298 nJ in ``eco152``), but the faster revisions
 run it in less time
-(1,282 ns in the base, 1,241 ns in ``eco148``, 1,231 ns in ``eco152``), so
+(1,282 ns in the base, 1,241 ns in ``eco148``, 1,222 ns in ``eco152``), so
 their power and drop are higher.
 
 =========================================  ===============  ===============  ===============
 figure                                     base             ``eco148``       ``eco152``
 =========================================  ===============  ===============  ===============
-total power                                230.3 mW         237.6 mW         241.5 mW
-standard cells                             44.4 mW          45.4 mW          46.8 mW
-of which clock tree                        8.2 mW           8.5 mW           8.6 mW
-register files (estimate)                  185.9 mW         192.3 mW         194.7 mW
+total power                                230.3 mW         237.6 mW         243.9 mW
+standard cells                             44.4 mW          45.4 mW          47.2 mW
+of which clock tree                        8.2 mW           8.5 mW           8.7 mW
+register files (estimate)                  185.9 mW         192.3 mW         196.7 mW
 leakage                                    5.7 mW           5.7 mW           5.8 mW
-supply current                             366 mA           377 mA           383 mA
-static drop, VDD                           1.93% (12.2 mV)  2.01% (12.7 mV)  2.03% (12.8 mV)
-static drop, VSS                           1.79% (11.3 mV)  1.89% (11.9 mV)  1.92% (12.1 mV)
+supply current                             366 mA           377 mA           387 mA
+static drop, VDD                           1.93% (12.2 mV)  2.01% (12.7 mV)  2.06% (13.0 mV)
+static drop, VSS                           1.79% (11.3 mV)  1.89% (11.9 mV)  1.94% (12.2 mV)
 =========================================  ===============  ===============  ===============
 
 The static drop is the block's own, from its M9 supply pins down to the cell
@@ -273,7 +294,7 @@ near (122.1, 34.3) um, in the channel between the two output register files.
 The drops of the chip's grid and the block's grid add. If the chip holds the total to 3% of
 0.63 V (18.9 mV) per rail, its own grid may drop at most 6.7 mV on VDD and
 7.6 mV on VSS up to the block's pins at this power. With ``eco148`` these
-budgets come to 6.2 mV and 7.0 mV, and with ``eco152`` to 6.1 mV and 6.8 mV.
+budgets come to 6.2 mV and 7.0 mV, and with ``eco152`` to 5.9 mV and 6.7 mV.
 
 Supply pins and routing layers
 ------------------------------
@@ -315,9 +336,15 @@ own signals must go around it, and only the coefficient bus goes through it.
 Scan
 ----
 
-In functional use ``scan_en`` and ``test_mode`` must be held low. In shift
-both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high, and each
-synchronized reset follows its pin. The base layout has 16 chains, as its
+In functional use ``scan_en`` and ``test_mode`` must be held low: the
+functional constraints hold both at 0, so nothing times a change of either
+within a core cycle. In test both clocks run at 100 MHz with ``test_mode``
+high, and each synchronized reset follows its pin. The tester switches
+``scan_en`` between shift and capture: it must arrive within 40% of the
+shift period after the clock edge that it follows, against either clock,
+and stay for a whole shift period around each switch, since its paths into
+the other clock's flops are only bound to settle within one shift period.
+The shift constraints time its paths into every scan flop and clock gate. The base layout has 16 chains, as its
 chain map and the scan shift check of run checks-1 show.
 
 =======================  ========  =======  =============
@@ -347,9 +374,9 @@ Liberty, SPEF, SDC and GDS differ.
 ===============================  =================  =====================  =====================
 figure                           base               ``eco148``             ``eco152``
 ===============================  =================  =====================  =====================
-``clk`` period                   704.2 ps           675.7 ps               666.7 ps
-sign-off                         PASS (signoff-2)   PASS (release-1.0)     PASS (release-1.1)
-setup slack, SS                  +15.0 ps           +2.2 ps                +2.6 ps
+``clk`` period                   704.2 ps           675.7 ps               657.9 ps
+sign-off                         PASS (signoff-2)   PASS (release-1.0)     slack passes (eco152-r6)
+setup slack, SS (see below)      +22.8 ps           +2.2 ps                +0.02 ps
 hold slack, FF                   +8.2 ps            +4.9 ps                +3.0 ps
 ``clk`` mean arrival, SS         249.8 ps           249.8 ps               250.2 ps
 ``clk`` mean arrival, TT         183.6 ps           183.6 ps               183.8 ps
@@ -357,19 +384,21 @@ hold slack, FF                   +8.2 ps            +4.9 ps                +3.0 
 ``clk`` spread, SS               241.8 to 257.6 ps  241.8 to 257.6 ps      241.4 to 267.6 ps
 port skew ``clk``, SS/TT/FF      8.0/7.4/9.4 ps     8.0/7.4/9.4 ps         17.4/11.7/9.9 ps
 clock-pin slew, TT               37.5 ps            37.5 ps                50.5 ps
-SLVT share of standard cells     25.8% (checks-1)   25.9% (release-1.0)    26.6% (release-1.1)
-instances changed by the ECO     none               133 of 97,692 (0.14%)  1,193 of 97,692 (1.22%)
+SLVT share of standard cells     25.8% (checks-1)   25.9% (release-1.0)    26.6% (eco152-6)
+instances changed by the ECO     none               133 of 97,692 (0.14%)  1,197 of 97,692 (1.23%)
 ===============================  =================  =====================  =====================
 
-The ``eco152`` row of instances counts every change from the base, eco148's
-included.
+The setup row is timed with ``scan_en`` held low (constraints-1 for the base
+and ``eco148``, eco152-r6 for ``eco152``); with it free, as in the sign-off
+runs named above, the base read +15.0 ps. The ``eco152`` row of instances
+counts every change from the base, eco148's included.
 
 The chip chooses a revision by the ``clk`` frequency that it runs: the base
 up to 1.42 GHz, ``eco148`` up to 1.48 GHz for the 8K120 profile, and
-``eco152`` up to 1.50 GHz. A faster revision draws more power, since it does
-the same work in less time (241.5 mW in ``eco152`` against 230.3 mW in the
+``eco152`` up to 1.52 GHz. A faster revision draws more power, since it does
+the same work in less time (243.9 mW in ``eco152`` against 230.3 mW in the
 base), and it keeps less margin: ``eco148`` and ``eco152`` have under 3 ps of setup slack at
-SS and 3 to 5 ps of hold at FF, against 15 and 8 ps in the base. So the chip
+SS and 3 to 5 ps of hold at FF, against 22.8 and 8.2 ps in the base. So the chip
 should take the slowest revision that meets its clock. Each revision is
 signed off at its own period only. All views must come from the chosen
 revision, and the chip's constraints at the block's boundary must use its
@@ -377,12 +406,14 @@ period, because the port budgets are shares of that period. Since the
 outline, the pins and the supply pins are the same, the choice can be made
 late without touching the floorplan or the chip's power grid.
 
-``eco152`` does not reach the 1.52 GHz that it was aimed at. In functional
-mode ``scan_en`` has the port budget of a ``clk`` input and its paths into
-the register bridge's ``csr_clk`` flops are bound to one ``clk`` period, so
-at 657.9 ps its SLVT buffer tree misses by 2.6 ps. A chip that needs
-1.52 GHz needs a new layout with a scan enable tree built for it, or a
-later input budget for ``scan_en``.
+``eco152`` reaches 1.52 GHz with a setup margin of 0.02 ps at SS on one
+register path, under constraints that hold ``scan_en`` low in functional
+use. Its rounds before round 6 were made while functional timing still gave
+``scan_en`` a ``clk`` input budget, and that budget, not a register path, had
+kept it at 1.50 GHz in release 1.1. A chip whose test clocking needs
+``scan_en`` to switch within a core cycle (an at-speed capture, which the
+specification does not have) can't use these constraints and would need a new
+layout.
 
 The ``fakeregfile_64x64`` register files have a typical view only, so every
 timing figure in either revision's Liberty view that passes through a register

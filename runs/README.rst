@@ -6,33 +6,42 @@ the slow corner (SS, 0.63 V, 100 C) against 704.2 ps unless the record says
 otherwise. A dash means that the run did not reach the stage that gives the
 figure.
 
-============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
-run           commit      stage reached    WNS (ps)    TNS (ps)    hold   overflow  DRC    area (um2)
-============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
-synthesis-1   5ca9721     synthesis        -88 (est)   -           -      -         -      15,757
-place-1       5ca9721     placement        -80.5       -468        -      -         -      17,755
-signoff-1     3f0dd4c*    sign-off (FAIL)  +12.7       0           -62.7  -         0      14,048
-ir-1 a        6ba1446*    GDS, drop 6.7%   +6.7 (GR)   0 (GR)      +10.0  21        0      -
-ir-1 d        6ba1446     GDS, drop 1.9%   -4.2 (GR)   -93 (GR)    +9.3   32        0      -
-place-2       6ba1446     placement        -0.7        -0.7        -      -         -      17,759
-signoff-2     6ba1446     sign-off (PASS)  +15.0       0           +8.2   -         0      14,224
-eco148-0      6ba1446     slack at 675.7   -4.9        -37.4       +8.2   -         -      -
-eco148-1      785759a     slack, routing   +2.2        0           +4.9   -         0      -
-release-1.0   c1dca6a     base (PASS)      +15.0       0           +8.2   -         0      14,224
-release-1.0   c1dca6a     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
-eco152-0      cdcab20     slack at 657.9   -15.6       -1,215      +4.9   -         -      -
-eco152-1      cdcab20     slack, routing   -11.2       -270.4      +3.0   -         0      -
-eco152-2      cdcab20     slack, routing   -3.5        -62.3       +3.0   -         0      -
-eco152-3      cdcab20     slack, routing   -2.6        -67.4       +3.0   -         0      -
-eco152-4      cdcab20     slack, routing   -3.5        -60.8       +3.0   -         0      -
-grade-662     cdcab20     slack at 662.3   -0.009      -0.009      +3.0   -         -      -
-grade-667     cdcab20     slack at 666.7   +2.6        0           +3.0   -         -      -
-signoff-3     3807d7b     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
-release-1.1   164f960     base (PASS)      +15.0       0           +8.2   -         0      14,224
-release-1.1   4cff5c4     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
-release-1.1   4cff5c4     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
-release-1.1   164f960     eco152 at 657.9  -2.6        -67.4       +3.0   -         -      -
-============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
+==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
+run             commit      stage reached    WNS (ps)    TNS (ps)    hold   overflow  DRC    area (um2)
+==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
+synthesis-1     5ca9721     synthesis        -88 (est)   -           -      -         -      15,757
+place-1         5ca9721     placement        -80.5       -468        -      -         -      17,755
+signoff-1       3f0dd4c*    sign-off (FAIL)  +12.7       0           -62.7  -         0      14,048
+ir-1 a          6ba1446*    GDS, drop 6.7%   +6.7 (GR)   0 (GR)      +10.0  21        0      -
+ir-1 d          6ba1446     GDS, drop 1.9%   -4.2 (GR)   -93 (GR)    +9.3   32        0      -
+place-2         6ba1446     placement        -0.7        -0.7        -      -         -      17,759
+signoff-2       6ba1446     sign-off (PASS)  +15.0       0           +8.2   -         0      14,224
+eco148-0        6ba1446     slack at 675.7   -4.9        -37.4       +8.2   -         -      -
+eco148-1        785759a     slack, routing   +2.2        0           +4.9   -         0      -
+release-1.0     c1dca6a     base (PASS)      +15.0       0           +8.2   -         0      14,224
+release-1.0     c1dca6a     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
+eco152-0        cdcab20     slack at 657.9   -15.6       -1,215      +4.9   -         -      -
+eco152-1        cdcab20     slack, routing   -11.2       -270.4      +3.0   -         0      -
+eco152-2        cdcab20     slack, routing   -3.5        -62.3       +3.0   -         0      -
+eco152-3        cdcab20     slack, routing   -2.6        -67.4       +3.0   -         0      -
+eco152-4        cdcab20     slack, routing   -3.5        -60.8       +3.0   -         0      -
+grade-662       cdcab20     slack at 662.3   -0.009      -0.009      +3.0   -         -      -
+grade-667       cdcab20     slack at 666.7   +2.6        0           +3.0   -         -      -
+signoff-3       3807d7b     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
+release-1.1     164f960     base (PASS)      +15.0       0           +8.2   -         0      14,224
+release-1.1     4cff5c4     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
+release-1.1     4cff5c4     eco152 (PASS)    +2.6        0           +3.0   -         0      14,235
+release-1.1     164f960     eco152 at 657.9  -2.6        -67.4       +3.0   -         -      -
+constraints-1   58fb2b1     base, slack      +22.8       0           +8.2   -         -      -
+constraints-1   58fb2b1     eco148, slack    +2.2        0           +4.9   -         -      -
+eco152-t0       58fb2b1     round 3, 657.9   -1.2        -1.2        +3.0   -         -      -
+eco152-r6       e1f7afe     round 6, 657.9   +0.02       0           +3.0   -         0      -
+record-3        7c5d357     base (FAIL)      +22.8       0           +8.2   -         -      -
+record-3        7c5d357     eco148 (FAIL)    +2.2        0           +4.9   -         -      -
+record-3        7c5d357     eco152 (FAIL)    +0.02       0           +3.0   -         0      14,235
+eco152-ir       7c5d357     eco152 IR 2.06%  -           -           -      -         -      -
+eco152-rest     7c5d357     eco152, 12 PASS  -           -           -      -         0      -
+==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
 
@@ -58,6 +67,11 @@ Records:
 * checks-1.rst: the project's own layout checks.
 * eco148-0.rst: the routed base timed at 675.7 ps, before any ECO round.
 * eco148-1.rst: the first ECO round and the sign-off of eco148.
+* constraints-1.rst: functional timing with ``scan_en`` held low and shift
+  mode timing it; the checks of the split constraints, the shift-mode slack
+  of ``scan_en`` (scan-en-1) and the hand-off views again (handoff-2).
+* eco152-6.rst: eco152 at 657.9 ps under those constraints: round 3 again
+  (eco152-t0), round 6 (eco152-r6) and round 7, not laid.
 * handoff-1.rst: the hand-off views of the base and their check.
 * release-1.0.rst: the release run of both revisions from a clean checkout.
 * eco152-0.rst: eco148's layout timed at 657.9 ps, with the classes of its
@@ -74,7 +88,15 @@ target of 657.9 ps, except the grade runs (their period is in the stage
 column) and the revision's sign-off in release-1.1 (666.7 ps). The grade runs
 are ``signoff run --only slack`` on the round-3 layout at 1.51 and 1.50 GHz;
 grade-662 misses on one endpoint. signoff-3 is the first whole sign-off of eco152 at 666.7 ps,
-which wrote its row of runs/signoff.csv (release-1.1.rst). GR marks figures at global route. A star marks a run whose flow settings
+which wrote its row of runs/signoff.csv (release-1.1.rst). From constraints-1 on, functional
+mode holds ``scan_en`` low (constraints-1.rst); eco152-t0 is round 3 at
+657.9 ps under those constraints and eco152-r6 its round 6. record-3 and
+record-4 are the ``signoff run --record`` runs of the three revisions on the
+new constraints, with the checks that give the recorded figures, which wrote
+their rows of runs/signoff.csv; record-3 failed the exceptions check on the
+first form of the shift-mode bounds (constraints-1.rst), and record-4 made
+the constraint checks again on the second. eco152-ir and eco152-rest are the
+remaining sign-off checks of eco152 at 657.9 ps, run by groups. GR marks figures at global route. A star marks a run whose flow settings
 differed from that commit: signoff-1 ran the RTL of 3f0dd4c through the flow
 as it stood before 6ba1446, and ir-1 a ran 6ba1446 with the earlier grid. Area from signoff-1 on is the
 standard-cell area that sign-off reports, without macros.

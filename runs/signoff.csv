@@ -5,13 +5,13 @@ bdof,block_rate,256
 bdof,cell_area_um2,14224
 bdof,core_area_um2,27688
 bdof,die_area_um2,29219.9
-bdof,excepted_endpoints,794
-bdof,exceptions,14
+bdof,excepted_endpoints,31178
+bdof,exceptions,16
 bdof,hold_slack_ns,0.008193
-bdof,max_delays_ns,0.7042
+bdof,max_delays_ns,10.7042
 bdof,period_ns,0.7042
 bdof,power_mw,230.296
-bdof,setup_slack_ns,0.01503
+bdof,setup_slack_ns,0.02279
 bdof,synth_cells,78377
 bdof,timed_endpoints,80195
 bdof,wire_length_um,595203
@@ -21,16 +21,32 @@ bdof_eco148,block_rate,256
 bdof_eco148,cell_area_um2,14225.6
 bdof_eco148,core_area_um2,27688
 bdof_eco148,die_area_um2,29219.9
-bdof_eco148,excepted_endpoints,794
-bdof_eco148,exceptions,14
-bdof_eco148,hold_slack_ns,0.004863
-bdof_eco148,max_delays_ns,0.6757
+bdof_eco148,excepted_endpoints,31178
+bdof_eco148,exceptions,16
+bdof_eco148,hold_slack_ns,0.004861
+bdof_eco148,max_delays_ns,10.6757
 bdof_eco148,period_ns,0.6757
-bdof_eco148,power_mw,237.624
-bdof_eco148,setup_slack_ns,0.001955
+bdof_eco148,power_mw,237.627
+bdof_eco148,setup_slack_ns,0.002228
 bdof_eco148,synth_cells,78377
 bdof_eco148,timed_endpoints,80195
 bdof_eco148,wire_length_um,595441
+bdof_eco152,bench_block_cycles,64
+bdof_eco152,bench_lanes,4
+bdof_eco152,block_rate,256
+bdof_eco152,cell_area_um2,14235.2
+bdof_eco152,core_area_um2,27688
+bdof_eco152,die_area_um2,29219.9
+bdof_eco152,excepted_endpoints,31178
+bdof_eco152,exceptions,16
+bdof_eco152,hold_slack_ns,0.002969
+bdof_eco152,max_delays_ns,10.6579
+bdof_eco152,period_ns,0.6579
+bdof_eco152,power_mw,243.86
+bdof_eco152,setup_slack_ns,1.8e-05
+bdof_eco152,synth_cells,78377
+bdof_eco152,timed_endpoints,80195
+bdof_eco152,wire_length_um,595779
 bdof_eco152_1500mhz,bench_block_cycles,64
 bdof_eco152_1500mhz,bench_lanes,4
 bdof_eco152_1500mhz,block_rate,256

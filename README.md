@@ -9,7 +9,7 @@ bi-averaged prediction with the gradients or re-interpolates the subblock with
 8-tap filters. It is one flat block in ASAP7: about 78,000 synthesized cells
 and 20 register-file macros. The base revision runs at 1.42 GHz. Two
 revisions made by timing ECO on the routed base follow it: eco148 at
-1.48 GHz, and eco152, which aimed at 1.52 GHz and is signed off at 1.50 GHz.
+1.48 GHz, and eco152 at 1.52 GHz.
 
 ![Placement of the base revision](runs/placement.png)
 
@@ -36,31 +36,35 @@ nets; clock-tree buffers stay black.
 
 ## Targets and results
 
-Figures come from release 1.1, commit 4cff5c4, whose release run rebuilt all
-three revisions from clean clones and signed them off (eco148 and eco152 from
-clones of that commit, the base from a clone of commit 164f960, which differs
-only in how `make signoff` orders its runs)
-([runs/release-1.1.rst](runs/release-1.1.rst); other records in
-[runs/](runs/)). The RTL is frozen at commit 3f0dd4c. The base layout is the
-flow's of commit 6ba1446, bit for bit, the eco148 layout lays the change
-list of commit 785759a on it, and the eco152 layout lays the three change
-lists of commit cdcab20 on eco148's. Timing is at the slow corner (SS,
-0.63 V, 100 C), with hold also at FF.
+Release 1.2 is prepared but not yet signed off in one piece: its release run
+(one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone)
+has not been made, so the figures below come from the runs named in each
+cell, listed in [runs/README.rst](runs/README.rst). The layouts are those of
+release 1.1 for the base and eco148, bit for bit (release 1.1, commit 4cff5c4,
+[runs/release-1.1.rst](runs/release-1.1.rst)), and for eco152 release 1.1's
+layout with round 6 laid on it. What changed since release 1.1 is the
+constraints: functional mode now holds `scan_en` low, and shift mode times
+it (commits 58fb2b1, 81d9c5b and 1726b92). Timing, power and the constraint checks of all three
+revisions were therefore run again (runs record-3 on commit 7c5d357, whose
+exceptions check failed on the `-through` form of the shift-mode bounds, and
+record-4 on commit 1726b92, each `signoff run --record` with the checks that
+give the recorded figures). The RTL is frozen at commit 3f0dd4c. Timing
+is at the slow corner (SS, 0.63 V, 100 C), with hold also at FF.
 
-| target | specification | base (1.42 GHz) | eco148 (1.48 GHz) | eco152 (1.50 GHz) |
+| target | specification | base (1.42 GHz) | eco148 (1.48 GHz) | eco152 (1.52 GHz) |
 |---|---|---|---|---|
-| core clock | 704.2 ps base, 675.7 ps final | setup +15.0 ps at SS, +120 ps at TT, +161 ps at FF | setup +2.2 ps at SS, +107 ps at TT, +147 ps at FF | 666.7 ps: setup +2.6 ps at SS, +103 ps at TT, +143 ps at FF; its 657.9 ps target is missed by 2.6 ps at SS (pending) |
+| core clock | 704.2 ps base, 675.7 ps final | setup +22.8 ps at SS, +125.3 ps at TT, +161.3 ps at FF (record-4) | setup +2.2 ps at SS, +111.0 ps at TT, +147.2 ps at FF (record-4) | 657.9 ps: setup +0.02 ps at SS, +102.3 ps at TT, +138.6 ps at FF (record-4) |
 | hold | no negative slack | +21.4 ps at SS, +8.2 ps at FF | +16.4 ps at SS, +4.9 ps at FF | +12.7 ps at SS, +3.0 ps at FF |
-| sign-off | SIGNOFF PASS | PASS with release bars (release-1.1) | PASS with release bars (release-1.1) | PASS with release bars at 666.7 ps (release-1.1); PARTIAL, slack open, at 657.9 ps |
+| sign-off | SIGNOFF PASS | PASS with release bars in release 1.1; constraint, timing and power checks pass again on the new constraints (record-4) | the same | slack, constraint, power, IR, placement and routing checks pass at 657.9 ps (eco152-r6, record-3, record-4, eco152-ir), and so do frozen, equivalence, gate simulation, RTL, DRC, LVS, corners and parasitics (eco152-rest); no whole sign-off run yet |
 | register clock | 100 MHz, asynchronous | met | met | met |
-| uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass | the same checks pass | the same checks pass |
-| modes | functional and scan shift at 100 MHz | both timed at every corner | both timed at every corner | both timed at every corner |
-| full scan | scan through every flop | 15,255 scan flops in 16 chains, each shifted through in simulation | the same chains, shifted through | the same chains, shifted through |
+| uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass (record-4) | the same checks pass | the same checks pass |
+| modes | functional and scan shift at 100 MHz | functional holds `scan_en` and `test_mode` low; shift times `scan_en` against both clocks; both modes at every corner | the same | the same |
+| full scan | scan through every flop | 15,255 scan flops in 16 chains, each shifted through in simulation (release 1.1) | the same chains | the same chains |
 | clock gating | a clock gate per unit | 14 clock gates, each seen closed in idle stretches | the same gates | the same gates |
 | starting utilization | 62% | 61.9% at the floorplan, 68.8% routed | same floorplan | same floorplan |
 | SLVT share | at most 32% | 25.8% of standard cells | 25.9% | 26.6% |
-| static IR drop | at most 3% per rail | 1.93% on VDD, 1.79% on VSS at 230 mW | 2.01% on VDD, 1.89% on VSS at 238 mW | 2.03% on VDD, 1.92% on VSS at 242 mW |
-| ECO footprint | at most 3% of instances, all rounds | | 133 of 97,692 cells (0.14%), one round | 1,193 of 97,692 cells (1.22%), eco148's round and three more |
+| static IR drop | at most 3% per rail | 1.93% on VDD, 1.79% on VSS at 230 mW (release 1.1) | 2.01% on VDD, 1.89% on VSS at 238 mW (release 1.1) | 2.06% on VDD, 1.94% on VSS at 244 mW (eco152-ir, record-3) |
+| ECO footprint | at most 3% of instances, all rounds | | 133 of 97,692 cells (0.14%), one round | 1,197 of 97,692 cells (1.23%), eco148's round and four more |
 | equivalence | final netlist equal to the RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT, each round too |
 | block rate | cycles a block x lanes at most 256 | 64 x 4 = 256 | same RTL | same RTL |
 | motion latency | at most 18 cycles from a subblock's last row entering the correlation array to its motion store | 13 cycles in every run (end to end); the solver's own share, from the sums, is 9 cycles | same RTL | same RTL |
@@ -74,15 +78,63 @@ refined motion is written to the motion store. The solver's own count runs
 from its sums to the same write. Both are checked against 18 in every
 testbench run, on both simulators (tb/README.rst).
 
+### Constraints
+
+Functional mode (`constraints/bdof_func.sdc`) holds `scan_en` at 0 by case
+analysis, as it holds `test_mode`: the chip drives it only in test, and the
+specification has no at-speed capture mode. Its port budget stays in the
+file. Shift mode (`constraints/bdof_shift.sdc`) leaves `scan_en` free, so it
+times the enable's paths into every scan flop and clock gate, and every
+functional path beside them, at 100 MHz. `scan_en` has 40% of the shift
+period as input delay against each clock, and its pairings across the two
+clocks are bound by one shift period with hold not checked; the bounds name
+their ends, the scan enable pins of the other clock's flops and clock gates
+(77 on `csr_clk`, 15,192 on `clk`), because a path's start point is the port
+itself and sign-off's exceptions check found no path under a `-through`
+form ([runs/constraints-1.rst](runs/constraints-1.rst)). The functional
+crossings between `clk` and `csr_clk` keep their bound of one core period in
+both modes, and fit it in shift mode too (+132 ps at SS in the base). Shift
+mode's worst setup path is such a crossing, the register bridge's address
+into a register block.
+
+Synthesis, the layout flow and the ECO rounds read the implementation
+constraints (`constraints/bdof_impl.sdc`), which are the functional ones
+with `scan_en` left free, so that the flow builds and repairs the scan
+enable's tree and the shift paths. With them the netlist is the same byte for
+byte and the constraints read the same as before, so every layout stays as
+built. `make scan-en-slack` times the paths from `scan_en` in shift mode at
+every corner of each revision, with the parasitics that its sign-off run
+extracted (run scan-en-1, on the parasitics of runs constraints-1 and
+eco152-r6):
+
+| revision | setup, worst, SS / TT / FF | setup across the clocks, SS / TT / FF | hold, SS / TT / FF |
+|---|---|---|---|
+| base | +5,321.0 / +5,422.4 / +5,472.9 ps | +5,592.2 / +5,697.5 / +5,755.4 ps | +18.7 / +14.9 / +9.2 ps |
+| eco148 | +5,321.3 / +5,422.8 / +5,472.9 ps | +5,597.2 / +5,704.1 / +5,759.7 ps | +18.9 / +14.9 / +9.4 ps |
+| eco152 | +5,323.9 / +5,424.2 / +5,474.5 ps | +5,602.6 / +5,703.1 / +5,755.9 ps | +19.2 / +14.8 / +9.6 ps |
+
+The worst setup is `scan_en` into the correlation array's clock gate on
+`clk`, and the worst hold `scan_en` into the register bridge's scan flop
+`acc_wdata[25]` on `csr_clk` (sign-off's shift-mode hold at SS reads the same
+18.7 ps in the base).
+
+Removing `scan_en` from functional timing moved each revision's worst
+functional path: the base's from `scan_en` into the register bridge
+(+15.0 ps) to the solver's reciprocal into `y_low_q` (+22.8 ps), eco148's
+stays the column select into a gradient register in the correlation array (+2.2 ps), where `scan_en` had followed at +3.1 ps, and eco152's from `scan_en` to the correlation array's column
+select into a gradient register.
+
 ## ECO rounds
 
 Each round is a change list in [eco/](eco/), written by its generator from
 the timing of the database before it and laid on a copy by `eco/apply.tcl`,
 which routes what changed. Slack is sign-off's (`signoff run --only slack`),
 in functional mode: shift mode has over 85 ps at every corner in every round.
-The footprint counts every cell changed from the signed-off base.
+The footprint counts every cell changed from the signed-off base. Rounds up
+to 4 were timed with `scan_en` free in functional mode, as the constraints
+had it then; round 6 and the new round 0 with it held low.
 
-eco148, at 675.7 ps, on the routed base:
+eco148, at 675.7 ps, on the routed base (constraints of release 1.1):
 
 | round | setup WNS SS / TT / FF | setup TNS SS | failing | hold WNS SS / TT / FF | footprint | SLVT | equivalence | sign-off |
 |---|---|---|---|---|---|---|---|---|
@@ -96,39 +148,41 @@ eco152, at its target of 657.9 ps, on eco148's layout:
 | 0 (eco148 at 657.9 ps) | -15.6 / +96.2 / +138.3 ps | -1,215 ps | 184 | +16.4 / +8.6 / +4.9 ps | 0.14% (133 cells) | 25.9% | EQUIVALENT | slack fails (eco152-0) |
 | 1 | -11.2 / +98.0 / +138.5 ps | -270.4 ps | 84 | +17.2 / +10.4 / +3.0 ps | 0.54% (525 cells) | 26.0% | EQUIVALENT | slack fails (eco152-1) |
 | 2 | -3.5 / +97.0 / +138.3 ps | -62.3 ps | 32 | +12.7 / +8.2 / +3.0 ps | 1.10% (1,073 cells) | 26.6% | EQUIVALENT | slack fails (eco152-2) |
-| 3 | -2.6 / +97.7 / +138.4 ps | -67.4 ps | 46 | +12.7 / +8.2 / +3.0 ps | 1.22% (1,193 cells) | 26.6% | EQUIVALENT | slack fails at 657.9 ps (eco152-3); PASS at 666.7 ps (release-1.1) |
+| 3 | -2.6 / +97.7 / +138.4 ps | -67.4 ps | 46 | +12.7 / +8.2 / +3.0 ps | 1.22% (1,193 cells) | 26.6% | EQUIVALENT | slack fails (eco152-3); PASS at 666.7 ps (release-1.1) |
 | 4, not kept | -3.5 / +98.4 / +138.6 ps | -60.8 ps | 39 | +12.7 / +8.2 / +3.0 ps | 1.23% (1,200 cells, 2 added) | 26.6% | EQUIVALENT | slack fails (eco152-4) |
+| 0 again: round 3, `scan_en` held low | -1.2 / +102.2 / +138.4 ps | -1.2 ps | 1 | +12.7 / +8.2 / +3.0 ps | 1.22% (1,193 cells) | 26.6% | EQUIVALENT | slack fails (eco152-t0) |
+| 6, on round 3 | +0.02 / +102.3 / +138.6 ps | 0 | 0 | +12.7 / +8.2 / +3.0 ps | 1.23% (1,197 cells) | 26.6% | EQUIVALENT | slack passes (eco152-r6) |
 
-The records of the rounds ([runs/eco152-0.rst](runs/eco152-0.rst) to
-[eco152-4.rst](runs/eco152-4.rst)) give the five worst setup paths and the
-worst hold path of each. After round 3 one register path misses by 1.2 ps;
-the other 45 late endpoints are `scan_en` into the register bridge's
-`csr_clk` scan flops, under the crossing bound of one `clk` period, and into
-the correlation array's clock gate. Every cell on those paths is SLVT and
-the flops are the fastest scan flops there are. The round-3 layout misses
-1.51 GHz (662.3 ps) by 0.009 ps on one bridge pin and passes 1.50 GHz
-(666.7 ps) with +2.6 ps, so 1.50 GHz is the revision's grade.
+Round 5 was written and not laid. Round 7, round 6's generator on round 6,
+found no gain on the worst path and was not laid. The records
+([runs/eco152-0.rst](runs/eco152-0.rst) to [eco152-4.rst](runs/eco152-4.rst)
+and [eco152-6.rst](runs/eco152-6.rst)) give the worst paths of each round.
+Up to round 4, 45 of the late endpoints were `scan_en` into the register
+bridge's `csr_clk` scan flops, under the crossing bound of one `clk` period,
+and into the correlation array's clock gate, so the revision was graded at
+1.50 GHz in release 1.1. With `scan_en` held low in functional timing, one
+register path was left on round 3 (the column select into a gradient
+register, -1.2 ps), and round 6 met it with four cell swaps. eco152 is now
+configured, checked and handed off at 657.9 ps; the grade's configuration
+and the target's pending row are gone. Its setup margin at SS is 0.02 ps.
 
 ## What is closed and what is open
 
-All three revisions are signed off. The release run of release 1.1 rebuilt
-them from clean clones of commits 164f960 and 4cff5c4 and gave SIGNOFF PASS with the release bars on
-`signoff/bdof.toml` (base, 1.42 GHz), `signoff/bdof_eco148.toml` (eco148,
-1.48 GHz) and `signoff/bdof_eco152.toml` (eco152, graded 1.50 GHz). The
-project's own checks pass on all three layouts, and each is shown failing on
-its bad case ([runs/release-1.1.rst](runs/release-1.1.rst)).
-
 Open:
 
-- eco152's target of 1.52 GHz (657.9 ps) is not met. Sign-off's slack check
-  on `signoff/bdof_eco152_target.toml` ends SIGNOFF PARTIAL with slack open,
-  listed in tb/pending: -2.6 ps at SS on 46 of 47,118 endpoints after three
-  kept rounds and one that was not kept. The limiter is `scan_en`, whose
-  functional input budget of 40% and crossing bound of one period leave about
-  95 ps for its five-stage SLVT tree into the register bridge. Holding it low
-  in functional sign-off would leave its shift-mode crossings without a bound
-  that the limits allow, so a timing ECO on the frozen layout can't reach
-  1.52 GHz. There is no signoff/pending.
+- Release 1.2's run: one uninterrupted `make signoff SIGNOFF_ARGS=--release`
+  from a clean clone of the release commit, with an empty build folder and
+  home, nothing heavy beside it, and its time and peak memory recorded. It
+  was not made: with `scan_en` free, shift mode's timing audit now takes over
+  an hour at each revision, so the three sign-off runs one after the other,
+  with the builds, own checks and hand-off views, are estimated at about four
+  hours, more than was left. Until it is made, eco152 at 1.52 GHz has passed
+  every sign-off check but coverage and mutants (which judge the same RTL as
+  the base's) in runs eco152-r6, record-3, record-4, eco152-ir and
+  eco152-rest, but not in one whole run, and the base and eco148 have their
+  release 1.1 verdicts with the constraint, timing and power checks repeated
+  on the new constraints (record-3 and record-4).
+- There is no tb/pending row and no signoff/pending.
 
 Closed: the specification (doc/), the reference model and the testbench,
 whose twelve runs pass on the RTL and on the netlists, with coverage of 99% of
@@ -136,21 +190,29 @@ lines and branches and mutants at their bars; the checks inside the block
 (the motion latency of 13 cycles end to end and the solver's 9 cycles, each
 against the bound of 18, and every clock gate closed in idle stretches); the
 RTL at full size with `LANES` = 4, frozen at commit 3f0dd4c; the constraints
-of both modes; the flow to GDS on the designed floorplan; the eco148 round and
-the three eco152 rounds; equivalence of every final netlist and every round
-to the RTL; the hand-off views of all three revisions and their check against
-the layouts; the project's own layout and ECO checks.
+of both modes, functional with `scan_en` held low and shift timing it; the
+flow to GDS on the designed floorplan; the eco148 round and the four kept
+eco152 rounds; equivalence of every final netlist and every round to the RTL;
+the hand-off views of all three revisions with the new constraints and their
+check against the layouts (run handoff-2: 27 view checks passed on each revision); the project's own layout and ECO
+checks.
 
 Weaknesses, each within its target:
 
-- eco148 and eco152 meet timing with little to spare: +2.2 ps and +2.6 ps of
+- eco148 and eco152 meet timing with little to spare: +2.2 ps and +0.02 ps of
   setup at SS, and +4.9 ps and +3.0 ps of hold at FF (scan paths). The limits
   hold both to a setup uncertainty of 21.1 ps, over 3% of their periods.
+  eco152's worst path, the correlation array's column select into a gradient
+  register, met 657.9 ps by 0.02 ps after round 6; a further round found no
+  more on it.
 - eco152's clock tree has twelve leaf buffers resized for useful skew: the
   clock-pin slew at TT rose from 37.5 ps to 50.5 ps (limit 60 ps) and the
   registers' clock skew to 31.5 ps, against the own check's limit of 32.9 ps.
 - The SLVT share of 25.8% (base), 25.9% (eco148) and 26.6% (eco152) is over
-  the 24% that the plan set for the base. The cap of 32% is met.
+  the 24% that the plan set for the base. The cap of 32% is met. The changes
+  of eco148's and eco152's rounds that served only `scan_en`'s former
+  functional paths (the register bridge's SLVT x4 scan flops among them) were
+  not taken back.
 - The register files' clock branch leads the registers by 57 ps at its latest
   pin at SS, against about 60 ps planned.
 - Both pass-through stages were placed at the east end of the band, not
@@ -159,6 +221,17 @@ Weaknesses, each within its target:
 - The timing views carry no board driver. Driven faster than by a BUFx2, the
   pass-through inputs miss hold by up to 2.8 ps in the base and eco148, and
   by up to 4.2 ps in eco152 (doc/integration.rst).
+- The hand-off SPEF files are the router's own extraction. Timed with them,
+  register paths in the correlation array read -4.7 ps (eco148) and -9.5 ps
+  (eco152) at SS, where sign-off's extraction passes them (run handoff-2;
+  eco148's figure was the same in release 1.1 and was not listed then).
+- Shift mode's timing audit in sign-off takes over an hour for each revision
+  now that it times the capture paths too; the configurations triple sign-off's
+  time-outs (`patience = 3`).
+- The eco152 round generators before round 6 still repeat their preamble and
+  their collection of late clock leaves (round 6 uses shared procedures);
+  they were not rewritten, since their change lists could not be generated
+  again from the same parasitics to show that nothing changed.
 - The clock trunk's double-width rule is assigned but has no effect, because
   the router keeps the least width on M5 to M7. The plan records the default
   width. Removing the statement was tried: the same inputs then route to
@@ -180,31 +253,31 @@ the base through detailed routing to GDS, runs sign-off's early checks on the
 placed design and its layout and timing checks on the routed one, proves the
 final netlist equal to the RTL, runs the project's layout checks and the
 checks inside the block (the latency bounds and the clock gates), lays the
-eco148 round on the routed base and the three eco152 rounds on eco148's
+eco148 round on the routed base and the four eco152 rounds on eco148's
 layout and routes each, runs sign-off's frozen, routing and slack checks on
 both revisions, proves each revision's netlist equal to the RTL, runs the ECO
 checks, shows each own check failing on its bad case, and ends with a line
-of passed and failed steps. Two dry runs from clean clones of commits
-3807d7b and ff32dba passed all 25 steps in 57 and 62 minutes, each on a
-machine busy with whole sign-off runs beside it; the eco152 steps took 14 of
-the 62 minutes. Release 1.0's CI, without eco152 and with the machine to
-itself, took 24 minutes, so about 40 are expected alone, but that was not
-measured. CI leaves out the whole sign-off runs, eco152's slack check at its
-1.52 GHz target (whose miss is listed) and the hand-off views, which take
-two hours or more together.
+of passed and failed steps. The CI run that landed release 1.1's documents
+(commit cae3d57), made from a clean checkout on this machine after the working
+session and its runs had ended, passed in 2,939 s (49 minutes);
+our two dry runs of release 1.1, each beside whole sign-off runs, took 57 and
+62 minutes. CI has not been timed alone on the commits of this change, whose
+steps are the same. CI leaves out the whole sign-off runs,
+the shift-mode slack record of `scan_en` and the hand-off views, which take
+hours together.
 
 `make signoff` rebuilds the three revisions from a clean checkout to GDS,
 then runs one after the other `signoff run` on `signoff/bdof.toml`,
-`signoff/bdof_eco148.toml` and `signoff/bdof_eco152.toml` (30 minutes to over
-an hour each, most of it in the single-threaded timing audits), the slack check of `signoff/bdof_eco152_target.toml` at
-657.9 ps, every own check of the three revisions, and the hand-off views;
-`SIGNOFF_ARGS=--release` sets the release bars. Side by side, the runs need
-more than this machine's 47 GB. From a clean clone with the release bars it
-took 82 and 96 minutes for the two revisions of release 1.0 (two runs of the
-same tree; the machines are shared, so the time varies). Release 1.1's run
-was split over two clones (runs/release-1.1.rst) and gives no single time;
-for three revisions one after the other we estimate two to two and a half
-hours.
+`signoff/bdof_eco148.toml` and `signoff/bdof_eco152.toml`, the shift-mode
+slack record of `scan_en` (`make scan-en-slack`), every own check of the
+three revisions, and the hand-off views; `SIGNOFF_ARGS=--release` sets the
+release bars. Side by side, the sign-off runs need more than this machine's
+47 GB. From a clean clone with the release bars it took 82 and 96 minutes for
+the two revisions of release 1.0 (two runs of the same tree; the machines are
+shared, so the time varies). Since shift mode times `scan_en` and the capture
+paths, its single-threaded timing audit takes over an hour for each revision
+beside other runs (run constraints-1), so we estimate about four hours for
+the three revisions; no uninterrupted run has measured it yet.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys,
@@ -220,11 +293,11 @@ and equivalence tools, whose versions and uses are listed in
 | rtl/ | the RTL, one module per file, and the register file's simulation model |
 | model/ | the bit-exact reference model |
 | tb/ | the testbench, the checks inside the block, and pending misses |
-| constraints/ | the functional and shift mode constraints |
+| constraints/ | the functional and shift mode constraints, and the implementation constraints that synthesis and the flow read |
 | flow/ | the flow settings and the floorplan, pin, grid, scan, placement and hand-off scripts |
 | eco/ | the eco148 and eco152 rounds: generators, change lists, their shared procedures and the script that lays them |
 | tools/ | everything specific to the team's own tools |
-| signoff/ | the sign-off configurations of the three revisions, eco152's target and the rounds' starting points, and the locked limits |
+| signoff/ | the sign-off configurations of the three revisions and of the rounds' starting points, and the locked limits |
 | scripts/ | the project's own checks and helpers |
 | runs/ | the table of runs and a record of each deciding run |
 | tests/cases/ | bad inputs on which the project's own checks are shown to fail |
