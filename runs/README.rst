@@ -41,6 +41,9 @@ record-3        7c5d357     eco148 (FAIL)    +2.2        0           +4.9   -   
 record-3        7c5d357     eco152 (FAIL)    +0.02       0           +3.0   -         0      14,235
 eco152-ir       7c5d357     eco152 IR 2.06%  -           -           -      -         -      -
 eco152-rest     7c5d357     eco152, 12 PASS  -           -           -      -         0      -
+record-4        1726b92     base, 6 PASS     +22.8       0           +8.2   -         -      -
+record-4        1726b92     eco148, 6 PASS   +2.2        0           +4.9   -         -      -
+record-4        1726b92     eco152, 6 PASS   +0.02       0           +3.0   -         -      -
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:

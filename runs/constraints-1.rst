@@ -143,3 +143,24 @@ paths in the correlation array (in eco152 ``grad_a_q[1][8]`` into
 ``prod_ab_q[1][15]``), where sign-off's own extraction passes them. laypnr's
 extraction reads some of these paths more pessimistically than sign-off's
 (tools/README.rst); eco148's -4.7 ps was the same in release 1.1's views.
+
+Runs record-4
+-------------
+
+``signoff run --record --only sdc,constrained,exceptions,slack,clocks,crossings``
+on each revision at commit 1726b92, the three side by side (76 to 77 minutes
+each, almost all of it in the timing audits at SS; the shift-mode audit is
+the longer):
+
+==============  =========  =========  ==========  ===========  ======  =======
+revision        sdc        constr.    exceptions  clocks       slack   cross.
+==============  =========  =========  ==========  ===========  ======  =======
+base            PASS, 23   PASS, 19   PASS, 3     PASS, 16     PASS    PASS
+eco148          PASS, 23   PASS, 19   PASS, 3     PASS, 16     PASS    PASS
+eco152          PASS, 23   PASS, 19   PASS, 3     PASS, 16     PASS    PASS
+==============  =========  =========  ==========  ===========  ======  =======
+
+Each records 16 exceptions, 46,447 excepted endpoints, 80,195 timed
+endpoints and a longest bound of one shift period plus the core clock's
+(the figure adds the bounds of both modes), in runs/signoff.csv.
+

@@ -5,7 +5,7 @@ bdof,block_rate,256
 bdof,cell_area_um2,14224
 bdof,core_area_um2,27688
 bdof,die_area_um2,29219.9
-bdof,excepted_endpoints,31178
+bdof,excepted_endpoints,46447
 bdof,exceptions,16
 bdof,hold_slack_ns,0.008193
 bdof,max_delays_ns,10.7042
@@ -21,7 +21,7 @@ bdof_eco148,block_rate,256
 bdof_eco148,cell_area_um2,14225.6
 bdof_eco148,core_area_um2,27688
 bdof_eco148,die_area_um2,29219.9
-bdof_eco148,excepted_endpoints,31178
+bdof_eco148,excepted_endpoints,46447
 bdof_eco148,exceptions,16
 bdof_eco148,hold_slack_ns,0.004861
 bdof_eco148,max_delays_ns,10.6757
@@ -37,7 +37,7 @@ bdof_eco152,block_rate,256
 bdof_eco152,cell_area_um2,14235.2
 bdof_eco152,core_area_um2,27688
 bdof_eco152,die_area_um2,29219.9
-bdof_eco152,excepted_endpoints,31178
+bdof_eco152,excepted_endpoints,46447
 bdof_eco152,exceptions,16
 bdof_eco152,hold_slack_ns,0.002969
 bdof_eco152,max_delays_ns,10.6579
