@@ -160,7 +160,8 @@ eco148          PASS, 23   PASS, 19   PASS, 3     PASS, 16     PASS    PASS
 eco152          PASS, 23   PASS, 19   PASS, 3     PASS, 16     PASS    PASS
 ==============  =========  =========  ==========  ===========  ======  =======
 
-Each records 16 exceptions, 46,447 excepted endpoints, 80,195 timed
-endpoints and a longest bound of one shift period plus the core clock's
-(the figure adds the bounds of both modes), in runs/signoff.csv.
+Each records 16 exceptions, 46,447 excepted endpoints and 80,195 timed
+endpoints in runs/signoff.csv, with ``max_delays_ns`` of 10.704, 10.676 and
+10.658 (base, eco148, eco152), where release 1.1 recorded 14 exceptions over
+794 endpoints.
 
