@@ -259,8 +259,8 @@ both revisions, proves each revision's netlist equal to the RTL, runs the ECO
 checks, shows each own check failing on its bad case, and ends with a line
 of passed and failed steps. A dry run from a clean clone of commit 5619ac0,
 with an empty home folder and nothing else running on the machine, passed
-all 25 steps in 3,406 s (57 minutes); the slack checks of sign-off on the
-routed base, eco148 and eco152 took 11 to 12 minutes each. The CI run that
+all 25 steps in 3,406 s (57 minutes); the sign-off layout and slack checks on the
+routed base, eco148 and eco152 took 9, 11 and 12 minutes. The CI run that
 landed release 1.1's documents (commit cae3d57) took 2,939 s on the same
 machine after the working session had ended. CI leaves out the whole sign-off runs,
 the shift-mode slack record of `scan_en` and the hand-off views, which take
