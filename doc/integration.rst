@@ -29,10 +29,13 @@ changes timing figures but no layout. The port timing figures below come from
 sign-off's slack checks on the new constraints: run constraints-1 for the
 base and ``eco148`` (commit 58fb2b1) and run eco152-r6 for ``eco152`` at
 657.9 ps (``eco152``'s round 6, configured from commit e1f7afe). ``eco152``'s
-power and drop come from runs record-3 and eco152-ir at 657.9 ps. ``eco152``
-at 1.52 GHz has passed those checks but not yet a whole sign-off run; its
-other figures (clock tree, arrivals, hand-off view checks) are those of its
-layout, which round 6 changed in four cells off the clock tree.
+power and drop come from runs record-3 and eco152-ir at 657.9 ps. Release
+1.2's run (runs/release-1.2.rst), one ``make signoff`` with the release bars
+from a clean clone of commit a2ec13d, signed off all three revisions on these
+constraints, rebuilt every layout bit for bit and gave the same slack, power
+and drop figures, and the same hand-off views but for the GDS files' dates.
+``eco152``'s other figures (clock tree, arrivals) are those of its layout,
+which round 6 changed in four cells off the clock tree.
 
 Pins
 ----

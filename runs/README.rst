@@ -44,6 +44,9 @@ eco152-rest     7c5d357     eco152, 12 PASS  -           -           -      -   
 record-4        1726b92     base, 6 PASS     +22.8       0           +8.2   -         -      -
 record-4        1726b92     eco148, 6 PASS   +2.2        0           +4.9   -         -      -
 record-4        1726b92     eco152, 6 PASS   +0.02       0           +3.0   -         -      -
+release-1.2     a2ec13d     base (PASS)      +22.8       0           +8.2   -         0      14,224
+release-1.2     a2ec13d     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
+release-1.2     a2ec13d     eco152 (PASS)    +0.02       0           +3.0   -         0      14,235
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -83,6 +86,8 @@ Records:
   slack; rounds 1 to 3 are kept, round 4 is not.
 * release-1.1.rst: the release run of the three revisions from a clean
   checkout.
+* release-1.2.rst: the release run of the three revisions on the corrected
+  constraints, eco152 at 657.9 ps, from one clean checkout in one run.
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its

@@ -36,34 +36,33 @@ nets; clock-tree buffers stay black.
 
 ## Targets and results
 
-Release 1.2 is prepared but not yet signed off in one piece: its release run
-(one uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone)
-has not been made, so the figures below come from the runs named in each
-cell, listed in [runs/README.rst](runs/README.rst). The layouts are those of
-release 1.1 for the base and eco148, bit for bit (release 1.1, commit 4cff5c4,
-[runs/release-1.1.rst](runs/release-1.1.rst)), and for eco152 release 1.1's
-layout with round 6 laid on it. What changed since release 1.1 is the
-constraints: functional mode now holds `scan_en` low, and shift mode times
-it (commits 58fb2b1, 81d9c5b and 1726b92). Timing, power and the constraint checks of all three
-revisions were therefore run again (runs record-3 on commit 7c5d357, whose
-exceptions check failed on the `-through` form of the shift-mode bounds, and
-record-4 on commit 1726b92, each `signoff run --record` with the checks that
-give the recorded figures). The RTL is frozen at commit 3f0dd4c. Timing
+Release 1.2 signs off all three revisions in one run: `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit a2ec13d, with an empty
+build folder and home and nothing else running on the machine, ended with
+SIGNOFF PASS for the base, eco148 and eco152 at 1.52 GHz (657.9 ps), every
+own check and the hand-off views of all three revisions
+([runs/release-1.2.rst](runs/release-1.2.rst)). The figures below come from
+that run (release-1.2) unless a cell names another run; runs are listed in
+[runs/README.rst](runs/README.rst). The layouts are those of release 1.1 for
+the base and eco148, bit for bit, and for eco152 release 1.1's layout with
+round 6 laid on it. What changed since release 1.1 is the constraints:
+functional mode now holds `scan_en` low, and shift mode times it (commits
+58fb2b1, 81d9c5b and 1726b92). The RTL is frozen at commit 3f0dd4c. Timing
 is at the slow corner (SS, 0.63 V, 100 C), with hold also at FF.
 
 | target | specification | base (1.42 GHz) | eco148 (1.48 GHz) | eco152 (1.52 GHz) |
 |---|---|---|---|---|
-| core clock | 704.2 ps base, 675.7 ps final | setup +22.8 ps at SS, +125.3 ps at TT, +161.3 ps at FF (record-4) | setup +2.2 ps at SS, +111.0 ps at TT, +147.2 ps at FF (record-4) | 657.9 ps: setup +0.02 ps at SS, +102.3 ps at TT, +138.6 ps at FF (record-4) |
+| core clock | 704.2 ps base, 675.7 ps final | setup +22.8 ps at SS, +125.3 ps at TT, +161.3 ps at FF (release-1.2) | setup +2.2 ps at SS, +111.0 ps at TT, +147.2 ps at FF (release-1.2) | 657.9 ps: setup +0.02 ps at SS, +102.3 ps at TT, +138.6 ps at FF (release-1.2) |
 | hold | no negative slack | +21.4 ps at SS, +8.2 ps at FF | +16.4 ps at SS, +4.9 ps at FF | +12.7 ps at SS, +3.0 ps at FF |
-| sign-off | SIGNOFF PASS | PASS with release bars in release 1.1; constraint, timing and power checks pass again on the new constraints (record-4) | the same | slack, constraint, power, IR, placement and routing checks pass at 657.9 ps (eco152-r6, record-3, record-4, eco152-ir), and so do frozen, equivalence, gate simulation, RTL, DRC, LVS, corners and parasitics (eco152-rest); no whole sign-off run yet |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks passed (release-1.2) | SIGNOFF PASS with the release bars, 29 checks passed (release-1.2) | SIGNOFF PASS with the release bars at 657.9 ps, 29 checks passed (release-1.2) |
 | register clock | 100 MHz, asynchronous | met | met | met |
-| uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass (record-4) | the same checks pass | the same checks pass |
+| uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass (release-1.2) | the same checks pass | the same checks pass |
 | modes | functional and scan shift at 100 MHz | functional holds `scan_en` and `test_mode` low; shift times `scan_en` against both clocks; both modes at every corner | the same | the same |
-| full scan | scan through every flop | 15,255 scan flops in 16 chains, each shifted through in simulation (release 1.1) | the same chains | the same chains |
+| full scan | scan through every flop | 15,255 scan flops in 16 chains, each shifted through in simulation (release-1.2) | the same chains | the same chains |
 | clock gating | a clock gate per unit | 14 clock gates, each seen closed in idle stretches | the same gates | the same gates |
 | starting utilization | 62% | 61.9% at the floorplan, 68.8% routed | same floorplan | same floorplan |
 | SLVT share | at most 32% | 25.8% of standard cells | 25.9% | 26.6% |
-| static IR drop | at most 3% per rail | 1.93% on VDD, 1.79% on VSS at 230 mW (release 1.1) | 2.01% on VDD, 1.89% on VSS at 238 mW (release 1.1) | 2.06% on VDD, 1.94% on VSS at 244 mW (eco152-ir, record-3) |
+| static IR drop | at most 3% per rail | 1.93% on VDD, 1.79% on VSS at 230 mW (release-1.2) | 2.01% on VDD, 1.89% on VSS at 238 mW (release-1.2) | 2.06% on VDD, 1.94% on VSS at 244 mW (release-1.2) |
 | ECO footprint | at most 3% of instances, all rounds | | 133 of 97,692 cells (0.14%), one round | 1,197 of 97,692 cells (1.23%), eco148's round and four more |
 | equivalence | final netlist equal to the RTL | EQUIVALENT | EQUIVALENT | EQUIVALENT, each round too |
 | block rate | cycles a block x lanes at most 256 | 64 x 4 = 256 | same RTL | same RTL |
@@ -102,10 +101,11 @@ constraints (`constraints/bdof_impl.sdc`), which are the functional ones
 with `scan_en` left free, so that the flow builds and repairs the scan
 enable's tree and the shift paths. With them the netlist is the same byte for
 byte and the constraints read the same as before, so every layout stays as
-built. `make scan-en-slack` times the paths from `scan_en` in shift mode at
-every corner of each revision, with the parasitics that its sign-off run
-extracted (run scan-en-1, on the parasitics of runs constraints-1 and
-eco152-r6):
+built; the release run rebuilt all three and compared their DEF digests.
+`make scan-en-slack` times the paths from `scan_en` in shift mode at every
+corner of each revision, with the parasitics that its sign-off run extracted
+(release-1.2, which gave the same figures as run scan-en-1 on the parasitics
+of runs constraints-1 and eco152-r6):
 
 | revision | setup, worst, SS / TT / FF | setup across the clocks, SS / TT / FF | hold, SS / TT / FF |
 |---|---|---|---|
@@ -168,21 +168,12 @@ and the target's pending row are gone. Its setup margin at SS is 0.02 ps.
 
 ## What is closed and what is open
 
-Open:
-
-- Release 1.2's run: one uninterrupted `make signoff SIGNOFF_ARGS=--release`
-  from a clean clone of the release commit, with an empty build folder and
-  home, nothing heavy beside it, and its time and peak memory recorded. It
-  was not made: with `scan_en` free, shift mode's timing audit now takes over
-  an hour at each revision, so the three sign-off runs one after the other,
-  with the builds, own checks and hand-off views, are estimated at about four
-  hours, more than was left. Until it is made, eco152 at 1.52 GHz has passed
-  every sign-off check but coverage and mutants (which judge the same RTL as
-  the base's) in runs eco152-r6, record-3, record-4, eco152-ir and
-  eco152-rest, but not in one whole run, and the base and eco148 have their
-  release 1.1 verdicts with the constraint, timing and power checks repeated
-  on the new constraints (record-3 and record-4).
-- There is no tb/pending row and no signoff/pending.
+Open: nothing against the specification. Release 1.2's run (one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+commit a2ec13d) signed off all three revisions, eco152 at 1.52 GHz among
+them, in 4 h 16 min with a peak of 22.3 GB in use on the machine
+([runs/release-1.2.rst](runs/release-1.2.rst)). There is no tb/pending
+row and no signoff/pending.
 
 Closed: the specification (doc/), the reference model and the testbench,
 whose twelve runs pass on the RTL and on the netlists, with coverage of 99% of
@@ -192,10 +183,11 @@ against the bound of 18, and every clock gate closed in idle stretches); the
 RTL at full size with `LANES` = 4, frozen at commit 3f0dd4c; the constraints
 of both modes, functional with `scan_en` held low and shift timing it; the
 flow to GDS on the designed floorplan; the eco148 round and the four kept
-eco152 rounds; equivalence of every final netlist and every round to the RTL;
+eco152 rounds; the sign-off of all three revisions with the release bars in
+one run (release-1.2); equivalence of every final netlist and every round to the RTL;
 the hand-off views of all three revisions with the new constraints and their
-check against the layouts (run handoff-2: 27 view checks passed on each revision); the project's own layout and ECO
-checks.
+check against the layouts (27 view checks passed on each revision in
+release-1.2, as in run handoff-2); the project's own layout and ECO checks.
 
 Weaknesses, each within its target:
 
@@ -226,8 +218,9 @@ Weaknesses, each within its target:
   (eco152) at SS, where sign-off's extraction passes them (run handoff-2;
   eco148's figure was the same in release 1.1 and was not listed then).
 - Shift mode's timing audit in sign-off takes over an hour for each revision
-  now that it times the capture paths too; the configurations triple sign-off's
-  time-outs (`patience = 3`).
+  now that it times the capture paths too (the checks that wait for it ended
+  75 to 81 minutes into each sign-off run of release-1.2); the configurations
+  triple sign-off's time-outs (`patience = 3`).
 - The eco152 round generators before round 6 still repeat their preamble and
   their collection of late clock leaves (round 6 uses shared procedures);
   they were not rewritten, since their change lists could not be generated
@@ -272,12 +265,13 @@ then runs one after the other `signoff run` on `signoff/bdof.toml`,
 slack record of `scan_en` (`make scan-en-slack`), every own check of the
 three revisions, and the hand-off views; `SIGNOFF_ARGS=--release` sets the
 release bars. Side by side, the sign-off runs need more than this machine's
-47 GB. From a clean clone with the release bars it took 82 and 96 minutes for
-the two revisions of release 1.0 (two runs of the same tree; the machines are
-shared, so the time varies). Since shift mode times `scan_en` and the capture
-paths, its single-threaded timing audit takes over an hour for each revision
-beside other runs (run constraints-1), so we estimate about four hours for
-the three revisions; no uninterrupted run has measured it yet.
+47 GB, so they run one at a time. Release 1.2's run, from a clean clone of
+commit a2ec13d with the release bars and nothing else on the machine (15
+cores), took 15,377 s (4 h 16 min): 8 minutes to build the three layouts,
+76, 82 and 79 minutes for the sign-off runs of the base, eco148 and eco152,
+most of each in shift mode's single-threaded timing audit, and 11 minutes
+for the `scan_en` record, the own checks and the hand-off views. Used memory
+peaked at 22.3 GB (runs/release-1.2.rst).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys,
