@@ -252,7 +252,9 @@ both revisions, proves each revision's netlist equal to the RTL, runs the ECO
 checks, shows each own check failing on its bad case, and ends with a line
 of passed and failed steps. A dry run from a clean clone of commit 5619ac0,
 with an empty home folder and nothing else running on the machine, passed
-all 25 steps in 3,406 s (57 minutes); the sign-off layout and slack checks on the
+all 25 steps in 3,406 s (57 minutes), and one of commit 9302cac, after the
+release run, in 3,316 s (55 minutes), 25 of 25 again; in the first, the
+sign-off layout and slack checks on the
 routed base, eco148 and eco152 took 9, 11 and 12 minutes. The CI run that
 landed release 1.1's documents (commit cae3d57) took 2,939 s on the same
 machine after the working session had ended. CI leaves out the whole sign-off runs,
