@@ -167,3 +167,8 @@ code   mode                  subblocks
 3      adaptive              re-interpolated where ``max(|vx|, |vy|) > thr``,
                              corrected otherwise
 =====  ====================  =============================================
+
+The REINTERP register counts the re-interpolated subblocks of each block that
+leaves the block: 16 for a re-interpolation block, the number over the
+threshold for an adaptive block and none in the other two modes. An adaptive
+block's count uses the THRESH that the block took at its command.

@@ -130,7 +130,17 @@ address  name        access  reset         function
                                            not left the output port
 0x05     BLOCKS      RW      0             blocks whose last output beat has moved
 0x06     SCRATCH     RW      0             free for software
+0x07     REINTERP    RW      0             re-interpolated subblocks of blocks whose
+                                           last output beat has moved, wraps at 2^32
 =======  ==========  ======  ============  ==========================================
+
+REINTERP lets software see what THRESH costs. It counts the subblocks that
+took the re-interpolation path, all 16 of a re-interpolation block and those
+over the threshold in an adaptive block (the function page says which). A
+block adds its count (0 to 16) in the ``clk`` cycle in which BLOCKS counts it,
+so a block dropped by ``rst_n`` adds nothing to either. The counter wraps from
+0xFFFFFFFF to 0 like BLOCKS. REINTERP appeared in revision B of the netlist;
+revision A reads 0 at address 0x07 and ignores writes there.
 
 Register handshake
 ------------------
@@ -166,8 +176,19 @@ Concurrent updates
 * A write to LAMBDA or THRESH that is acknowledged before a command's
   acceptance edge applies to that command, and one whose request rises after
   the edge does not. A write in flight across the edge may apply or not.
-* STATUS and BLOCKS are read in the ``clk`` domain at the cycle the access is
-  performed.
+* A write to REINTERP in the same ``clk`` cycle as a block completes gives the
+  written value plus that block's count. As with BLOCKS, after a write of ``W``
+  the counter reads ``W`` plus the counts of the blocks that completed after
+  the write was performed.
+* STATUS, BLOCKS and REINTERP are read in the ``clk`` domain at the cycle the
+  access is performed. A read in the cycle of a completion returns the value
+  before that block is counted.
+* BLOCKS and REINTERP are two accesses, 30 to 60 ns apart, and a block
+  completes every 42 to 45 ns at full rate. A pair read or cleared while blocks
+  complete can therefore straddle a completion. For example, software that
+  clears BLOCKS and then REINTERP while a re-interpolation block completes in
+  between reads 1 block and 0 subblocks. A pair read while STATUS shows idle
+  (bit 0 low) is consistent, because no block completes then.
 
 Resets
 ------
@@ -182,8 +203,8 @@ reset          minimum    clears                                       keeps
 ``rst_n``      4 clk      command queue, tile buffers' state,          pass-through,
                           correlation, solver, output stage, output    register read-data
                           buffer, registers LAMBDA, THRESH, BLOCKS,    holding register,
-                          SCRATCH, the core half of the register       the csr_clk half
-                          bridge                                       of the bridge
+                          SCRATCH, REINTERP, the core half of the      the csr_clk half
+                          register bridge                              of the bridge
 ``csr_rst_n``  4 csr_clk  the csr_clk half of the register bridge      all else
 ``pt_rst_n``   4 clk      the pass-through's valid bits                its data registers,
                                                                        all else

@@ -613,6 +613,8 @@ module bdof #(
     logic       sb_buf;
     logic [3:0] sb_index;
     logic [1:0] buf_free;
+    logic [4:0] block_reinterp;
+    logic [4:0] sent_reinterp;
 
     bdof_output #(.LANES(LANES)) u_output (
         .clk            (clk),
@@ -655,7 +657,8 @@ module bdof #(
         .sb_done        (sb_done),
         .sb_buf         (sb_buf),
         .sb_index       (sb_index),
-        .buf_free       (buf_free)
+        .buf_free       (buf_free),
+        .block_reinterp (block_reinterp)
     );
 
     bdof_outbuf u_outbuf (
@@ -674,7 +677,9 @@ module bdof #(
         .out_valid  (out_valid),
         .out_ready  (out_ready),
         .out_data   (out_data),
-        .block_sent (block_sent)
+        .block_sent (block_sent),
+        .block_reinterp (block_reinterp),
+        .sent_reinterp  (sent_reinterp)
     );
 
     // Registers
@@ -714,6 +719,7 @@ module bdof #(
         .acc_rdata  (acc_rdata),
         .cmd_accept (cmd_accept),
         .block_sent (block_sent),
+        .sent_reinterp (sent_reinterp),
         .csr_lambda (csr_lambda),
         .csr_thresh (csr_thresh)
     );

@@ -14,6 +14,7 @@ module bdof_csr #(
 
     input  logic        cmd_accept,
     input  logic        block_sent,
+    input  logic [4:0]  sent_reinterp,
     output logic [15:0] csr_lambda,
     output logic [3:0]  csr_thresh
 );
@@ -25,6 +26,7 @@ module bdof_csr #(
     localparam logic [7:0] ADDR_STATUS = 8'h04;
     localparam logic [7:0] ADDR_BLOCKS = 8'h05;
     localparam logic [7:0] ADDR_SCRATCH = 8'h06;
+    localparam logic [7:0] ADDR_REINTERP = 8'h07;
 
     logic        gclk;
     logic        write;
@@ -32,6 +34,8 @@ module bdof_csr #(
     logic        sent_pending;
     logic [31:0] scratch;
     logic [2:0]  in_flight;
+    logic [31:0] reinterp;
+    logic [31:0] reinterp_added;
 
     assign write = acc_valid & acc_we;
 
@@ -78,6 +82,20 @@ module bdof_csr #(
         end
     end
 
+    // Re-interpolated subblocks of sent blocks
+    // A write in the cycle of a completion takes the block's count at once, unlike BLOCKS.
+    assign reinterp_added = block_sent ? {27'd0, sent_reinterp} : 32'd0;
+
+    always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+            reinterp <= 32'd0;
+        end else if (write && acc_addr == ADDR_REINTERP) begin
+            reinterp <= acc_wdata + reinterp_added;
+        end else begin
+            reinterp <= reinterp + reinterp_added;
+        end
+    end
+
     // Blocks accepted and not yet sent
     // Two in the queue, two in the tile halves and two in the output buffers make at most six.
     always_ff @(posedge gclk) begin
@@ -106,6 +124,7 @@ module bdof_csr #(
             ADDR_STATUS:  acc_rdata = {31'd0, in_flight != 3'd0};
             ADDR_BLOCKS:  acc_rdata = blocks;
             ADDR_SCRATCH: acc_rdata = scratch;
+            ADDR_REINTERP: acc_rdata = reinterp;
             default:      acc_rdata = 32'd0;
         endcase
     end

@@ -21,7 +21,10 @@ module bdof_outbuf (
   output logic        out_valid,
   input  logic        out_ready,
   output logic [39:0] out_data,
-  output logic        block_sent
+  output logic        block_sent,
+
+  input  logic [4:0]  block_reinterp,
+  output logic [4:0]  sent_reinterp
 );
 
   localparam int SKID = 3;
@@ -68,6 +71,7 @@ module bdof_outbuf (
   logic [1:0]       count_taken;
   logic [1:0]       count_held;
   beat_t            beat_taken;
+  logic [1:0][4:0]  reinterp_slot_q;
 
   bdof_clock_gate u_clock_gate (
     .clk(clk),
@@ -139,6 +143,24 @@ module bdof_outbuf (
         if (drain_index_q == 4'd15) begin
           drain_buffer_q <= !drain_buffer_q;
         end
+      end
+    end
+  end
+
+  // Re-interpolation count of each block held
+  // A buffer's count is written at each of its subblocks and is final with the block's last one. It moves
+  // on with the block's last row, and stays in sent_reinterp until the next block's last row is read, which
+  // the occupancy limit keeps behind the move of this block's last beat.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      reinterp_slot_q <= '0;
+      sent_reinterp <= '0;
+    end else begin
+      if (sb_done) begin
+        reinterp_slot_q[sb_buf] <= block_reinterp;
+      end
+      if (read_q[1].valid && read_q[1].block_end) begin
+        sent_reinterp <= reinterp_slot_q[read_q[1].buffer];
       end
     end
   end

@@ -52,7 +52,8 @@ module bdof_output #(
   output logic                 sb_done,
   output logic                 sb_buf,
   output logic [3:0]           sb_index,
-  input  logic [1:0]           buf_free
+  input  logic [1:0]           buf_free,
+  output logic [4:0]           block_reinterp
 );
 
   localparam int GROUPS = 16 / LANES;
@@ -209,6 +210,11 @@ module bdof_output #(
 
   // Completion
   logic [3:0] done_count_q;
+
+  // Re-interpolation count
+  logic       row_started_q;
+  logic [2:0] row_reinterp;
+  logic [4:0] reinterp_count_q;
 
   bdof_clock_gate u_clock_gate (
     .clk(clk),
@@ -393,6 +399,30 @@ module bdof_output #(
       return 2'd3;
     end
   endfunction
+
+  // Re-interpolated subblocks, counted from the row's decisions in the cycle after the row starts, which
+  // keeps the count off the decision logic's path. The block's count is latched one cycle after its
+  // sixteenth decision, and the next block's decisions may follow in the next row.
+  assign row_reinterp = 3'(active_reinterp_q[0]) + 3'(active_reinterp_q[1]) + 3'(active_reinterp_q[2])
+                      + 3'(active_reinterp_q[3]);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      row_started_q <= 1'b0;
+      reinterp_count_q <= '0;
+      block_reinterp <= '0;
+    end else begin
+      row_started_q <= row_start;
+      if (row_started_q) begin
+        if (active_row_q == 2'd3) begin
+          reinterp_count_q <= '0;
+          block_reinterp <= reinterp_count_q + 5'(row_reinterp);
+        end else begin
+          reinterp_count_q <= reinterp_count_q + 5'(row_reinterp);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -684,6 +714,7 @@ module bdof_output #(
     if (rst_n) begin
       assert (!(correct_delay_q[CORRECT_DELAY-1].valid && interp_write.valid));
       assert (!(out_start && !out_accept));
+      reinterp_count_in_time: assert (!(row_started_q && active_row_q == 2'd3 && done_block_q != engine_block_q));
     end
   end
 
