@@ -15,3 +15,6 @@ export REPAIR_SETTINGS_TCL = $(abspath tools/repair.tcl)
 
 # Settings of laypnr's own that the change-list generators source ahead of their repair
 export ECO_REPAIR_SETTINGS_TCL = $(abspath tools/eco_repair.tcl)
+
+# Settings of laypnr's own that the functional round's repair sources after the ECO settings
+export FUNCTIONAL_REPAIR_SETTINGS_TCL = $(abspath tools/functional_repair.tcl)
