@@ -18,6 +18,20 @@ NETLIST := $(SYNTH_DIR)/bdof.v
 # RTL as design.json lists it; the register file's own model is for simulation only.
 RTL_FILES ?= $(filter-out %_model.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 
+# Revision A of the RTL, which the layouts and the timing rounds are built from. rtl/ holds revision B, and
+# a copy of it is patched back, so that an exported tree without history rebuilds every layout.
+REVISION_A_DIR := build/revision_a
+REVISION_A_FILES := $(addprefix $(REVISION_A_DIR)/,$(RTL_FILES))
+
+$(REVISION_A_DIR)/files.txt: $(RTL_FILES) eco/revision_a.patch
+	rm -rf $(REVISION_A_DIR)
+	mkdir -p $(REVISION_A_DIR)
+	cp --parents $(RTL_FILES) $(REVISION_A_DIR)
+	patch -s -p1 -d $(REVISION_A_DIR) < eco/revision_a.patch
+	printf '%s\n' $(REVISION_A_FILES) > $@
+
+$(REVISION_A_FILES): $(REVISION_A_DIR)/files.txt
+
 # OpenROAD-flow-scripts, with the cells it may use. The platform sets DONT_USE_CELLS itself, so ours goes on
 # the command line: DFFHQx4 and DFFLQx4 have no scan twin, and clock gates come from the RTL alone.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
@@ -36,7 +50,7 @@ route: $(BUILD)/route.def
 final: $(BUILD)/final.def $(BUILD)/layout.png
 
 # Content of each stage's inputs
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_impl.sdc constraints/bdof_func.sdc constraints/bdof_synth.sdc
+INPUTS_synth = $(REVISION_A_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_impl.sdc constraints/bdof_func.sdc constraints/bdof_synth.sdc
 INPUTS_floorplan = $(NETLIST) constraints/bdof_impl.sdc constraints/bdof_func.sdc flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk
 INPUTS_place = $(STAMPS)/floorplan.sum flow/config.mk flow/report_place.tcl flow/scan_stitch.tcl
@@ -52,12 +66,12 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis
-$(STAMPS)/synth.sum: $(RTL_FILES)
+$(STAMPS)/synth.sum: $(REVISION_A_FILES)
 $(NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_COMMAND) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+	$(SYNTH_COMMAND) $(SYNTH_DIR) $(REVISION_A_FILES) > $(SYNTH_DIR)/synth.log 2>&1
 	tail -n 4 $(SYNTH_DIR)/synth.log
 
 # Floorplan: the flow starts from the netlist and the functional constraints.
@@ -221,6 +235,9 @@ include eco/eco148.mk
 
 # The 1.52 GHz revision
 include eco/eco152.mk
+
+# Revision B on every grade
+include eco/functional.mk
 
 # Placement picture for the README
 include images.mk
