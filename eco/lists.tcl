@@ -104,7 +104,8 @@ proc write_changes {block before title} {
     foreach inst $added {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![dict exists $known [$net getName]]} { dict set new_nets [$net getName] 1 }
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {![dict exists $known [$net getName]]} { dict set new_nets [$net getName] 1 }
         }
     }
     foreach net [dict keys $new_nets] { puts $changes [list net $net] }

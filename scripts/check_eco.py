@@ -103,14 +103,38 @@ def family(master):
     return (match.group(1), match.group(3)) if match else (master, None)
 
 
-def clock_tree(base_components, base_nets, eco_components, eco_nets):
+FLOP = re.compile(r"^(SDF|DFF)")
+
+
+def new_sinks(name, base_connections, eco_connections, base_components, eco_components):
+    """Pins that a functional change may add to a clock net: clock pins of new flops, on a leaf net of flops."""
+    base_pins = set(base_connections)
+    added = [entry for entry in eco_connections if entry not in base_pins]
+    if base_pins - set(eco_connections):
+        return None
+    leaf = any(pin == "CLK" and FLOP.match(base_components[instance][0])
+               for instance, pin in base_connections if instance != "PIN")
+    for instance, pin in added:
+        if not leaf or instance in base_components or pin != "CLK" or not FLOP.match(eco_components[instance][0]):
+            return None
+    return added
+
+
+def clock_tree(base_components, base_nets, eco_components, eco_nets, sinks_allowed):
     faults = []
     if sorted(base_nets) != sorted(eco_nets):
         faults.append(f"clock nets differ: {len(base_nets)} in the base, {len(eco_nets)} in the ECO layout")
     tree_cells = set()
+    sinks = 0
     for name, connections in base_nets.items():
-        if eco_nets.get(name, connections) != connections:
-            faults.append(f"clock net {name} has other pins")
+        eco_connections = eco_nets.get(name, connections)
+        if eco_connections != connections:
+            added = new_sinks(name, connections, eco_connections, base_components, eco_components) \
+                if sinks_allowed else None
+            if added is None:
+                faults.append(f"clock net {name} has other pins")
+            else:
+                sinks += len(added)
         for instance, pin in connections:
             if instance != "PIN" and pin in ("Y", "GCLK"):
                 tree_cells.add(instance)
@@ -126,7 +150,7 @@ def clock_tree(base_components, base_nets, eco_components, eco_nets):
             faults.append(f"tree cell {name} moved")
     resized = sum(1 for name in tree_cells if name in eco_components
                   and eco_components[name][0] != base_components[name][0])
-    print(f"clock nets {len(base_nets)}, tree cells {len(tree_cells)}, resized {resized}")
+    print(f"clock nets {len(base_nets)}, tree cells {len(tree_cells)}, resized {resized}, new flop sinks {sinks}")
     for fault in faults[:20]:
         print(f"  {fault}")
     passed = not faults
@@ -157,13 +181,15 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the routed base")
     parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
     parser.add_argument("--limit", type=float, default=3.0, help="ECO footprint limit in percent of standard cells")
+    parser.add_argument("--new-sinks", action="store_true",
+                        help="allow new flops as sinks of existing leaf nets, as a functional change adds them")
     args = parser.parse_args()
 
     base_components, base_nets, base_supply = read_def(args.base)
     eco_components, eco_nets, eco_supply = read_def(args.eco)
     results = [
         footprint(base_components, eco_components, args.limit),
-        clock_tree(base_components, base_nets, eco_components, eco_nets),
+        clock_tree(base_components, base_nets, eco_components, eco_nets, args.new_sinks),
         macros_and_grid(base_components, base_supply, eco_components, eco_supply),
     ]
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")

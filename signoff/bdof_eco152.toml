@@ -20,20 +20,47 @@ vars = { CLK_PERIOD_PS = "657.9" }
 figure = "period_ns"
 max = 0.6579
 
+# Revision B: the netlist of revision B's RTL from synthesis, and eco152's layout after its functional round
 [files]
-synth = "build/bdof/synth/bdof.v"
-def = "build/eco152/flow/results/asap7/bdof/eco152/6_final.def"
-gds = "build/eco152/flow/results/asap7/bdof/eco152/6_final.gds"
+synth = "build/functional/synth/bdof.v"
+def = "build/functional/eco152/flow/results/asap7/bdof/functional/6_final.def"
+gds = "build/functional/eco152/flow/results/asap7/bdof/functional/6_final.gds"
 
-# Logic, pins and outline stay those of the signed-off base, and the clock tree keeps its structure. The
-# rounds resize, swap and add cells and route their nets again, so placement and wiring are free.
+# Pins and outline stay those of the signed-off base of revision A, and the clock tree keeps its structure.
+# The timing rounds resize, swap and add cells and the functional round adds revision B's logic, so the
+# logic is not kept, and placement and wiring are free.
 [frozen]
 start = "build/bdof/flow/results/asap7/bdof/base/6_final.def"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree"]
 # Twelve leaf buffers of the clock tree take another size for useful skew. They keep their places, inputs
 # and sinks, and the project's own ECO check holds every other tree cell to the base.
-except = ["clkbuf_leaf_3__016553_", "clkbuf_leaf_6__016557_", "clkbuf_leaf_7__016557_", "clkbuf_leaf_14__016551_",
-          "clkbuf_leaf_14__016557_", "clkbuf_leaf_17__016557_", "clkbuf_leaf_21__016557_", "clkbuf_leaf_50__016551_",
-          "clkbuf_leaf_105__016551_", "clkbuf_leaf_116__016551_", "clkbuf_leaf_155__016551_",
-          "clkbuf_leaf_162__016551_"]
-reason = "leaf buffers of the clock tree resized for useful skew by the ECO rounds, in place, with the same inputs and sinks"
+except = ["clkbuf_leaf_3__016553_", "clkbuf_leaf_6__016557_", "clkbuf_leaf_7__016557_",
+          "clkbuf_leaf_14__016551_", "clkbuf_leaf_14__016557_", "clkbuf_leaf_17__016557_",
+          "clkbuf_leaf_21__016557_", "clkbuf_leaf_50__016551_", "clkbuf_leaf_105__016551_",
+          "clkbuf_leaf_116__016551_", "clkbuf_leaf_155__016551_", "clkbuf_leaf_162__016551_",
+          "u_csr.reinterp[0]$_SDFF_PP0_", "u_csr.reinterp[1]$_SDFF_PP0_", "u_csr.reinterp[2]$_SDFF_PP0_",
+          "u_csr.reinterp[3]$_SDFF_PP0_", "u_csr.reinterp[4]$_SDFF_PP0_", "u_csr.reinterp[5]$_SDFF_PP0_",
+          "u_csr.reinterp[6]$_SDFF_PP0_", "u_csr.reinterp[7]$_SDFF_PP0_", "u_csr.reinterp[8]$_SDFF_PP0_",
+          "u_csr.reinterp[9]$_SDFF_PP0_", "u_csr.reinterp[10]$_SDFF_PP0_", "u_csr.reinterp[11]$_SDFF_PP0_",
+          "u_csr.reinterp[12]$_SDFF_PP0_", "u_csr.reinterp[13]$_SDFF_PP0_", "u_csr.reinterp[14]$_SDFF_PP0_",
+          "u_csr.reinterp[15]$_SDFF_PP0_", "u_csr.reinterp[16]$_SDFF_PP0_", "u_csr.reinterp[17]$_SDFF_PP0_",
+          "u_csr.reinterp[18]$_SDFF_PP0_", "u_csr.reinterp[19]$_SDFF_PP0_", "u_csr.reinterp[20]$_SDFF_PP0_",
+          "u_csr.reinterp[21]$_SDFF_PP0_", "u_csr.reinterp[22]$_SDFF_PP0_", "u_csr.reinterp[23]$_SDFF_PP0_",
+          "u_csr.reinterp[24]$_SDFF_PP0_", "u_csr.reinterp[25]$_SDFF_PP0_", "u_csr.reinterp[26]$_SDFF_PP0_",
+          "u_csr.reinterp[27]$_SDFF_PP0_", "u_csr.reinterp[28]$_SDFF_PP0_", "u_csr.reinterp[29]$_SDFF_PP0_",
+          "u_csr.reinterp[30]$_SDFF_PP0_", "u_csr.reinterp[31]$_SDFF_PP0_",
+          "u_outbuf.reinterp_slot_q[0]$_SDFFE_PP0P_", "u_outbuf.reinterp_slot_q[1]$_SDFFE_PP0P_",
+          "u_outbuf.reinterp_slot_q[2]$_SDFFE_PP0P_", "u_outbuf.reinterp_slot_q[3]$_SDFFE_PP0P_",
+          "u_outbuf.reinterp_slot_q[4]$_SDFFE_PP0P_", "u_outbuf.reinterp_slot_q[5]$_SDFFE_PP0P_",
+          "u_outbuf.reinterp_slot_q[6]$_SDFFE_PP0P_", "u_outbuf.reinterp_slot_q[7]$_SDFFE_PP0P_",
+          "u_outbuf.reinterp_slot_q[8]$_SDFFE_PP0P_", "u_outbuf.reinterp_slot_q[9]$_SDFFE_PP0P_",
+          "u_outbuf.sent_reinterp[0]$_SDFFE_PP0P_", "u_outbuf.sent_reinterp[1]$_SDFFE_PP0P_",
+          "u_outbuf.sent_reinterp[2]$_SDFFE_PP0P_", "u_outbuf.sent_reinterp[3]$_SDFFE_PP0P_",
+          "u_outbuf.sent_reinterp[4]$_SDFFE_PP0P_", "u_output.block_reinterp[0]$_SDFFE_PP0P_",
+          "u_output.block_reinterp[1]$_SDFFE_PP0P_", "u_output.block_reinterp[2]$_SDFFE_PP0P_",
+          "u_output.block_reinterp[3]$_SDFFE_PP0P_", "u_output.block_reinterp[4]$_SDFFE_PP0P_",
+          "u_output.reinterp_count_q[0]$_SDFFE_PP0P_", "u_output.reinterp_count_q[1]$_SDFFE_PP0P_",
+          "u_output.reinterp_count_q[2]$_SDFFE_PP0P_", "u_output.reinterp_count_q[3]$_SDFFE_PP0P_",
+          "u_output.reinterp_count_q[4]$_SDFFE_PP0P_",
+          "u_output.row_started_q$_SDFF_PP0_"]
+reason = "leaf buffers of the clock tree resized for useful skew by the timing rounds, in place, with the same inputs and sinks, and revision B's counter flops, added as sinks on existing leaf nets of their units' clock branches by the functional round"
