@@ -9,6 +9,7 @@ module bdof_gate_probe #(
   input logic             pt_reset_n,
   input logic             cmd_valid,
   input logic             cmd_accept,
+  input logic [1:0]       cmd_mode,
   input logic [3:0]       fetch_valid,
   input logic [3:0]       fetch_ready,
   input logic             out_valid,
@@ -52,6 +53,16 @@ module bdof_gate_probe #(
   int  close_max_all = 0;
   int  stuck = 0;
 
+  // Register gate while only re-interpolating and adaptive blocks are in flight and the register port
+  // is quiet. Its enable may then be high only in the cycles of an acceptance or a completion.
+  localparam int REGISTER_GATE = 10;
+  logic [1:0] modes_in_flight [$];
+  bit  reinterp_only;
+  int  reinterp_cycles = 0;
+  int  reinterp_closed = 0;
+  int  reinterp_open_events = 0;
+  int  reinterp_open_other = 0;
+
   initial begin
     for (int g = 0; g < GATES; g++) begin
       stretch[g] = 0;
@@ -68,8 +79,13 @@ module bdof_gate_probe #(
     if (core_reset_n !== 1'b1) begin
       in_flight = 0;
       tile_beat = '{default: 0};
+      modes_in_flight.delete();
     end else begin
       in_flight += int'(cmd_accept === 1'b1) - int'(block_sent === 1'b1);
+      if (block_sent === 1'b1 && modes_in_flight.size() > 0)
+        void'(modes_in_flight.pop_front());
+      if (cmd_accept === 1'b1)
+        modes_in_flight.push_back(cmd_mode);
       for (int p = 0; p < 4; p++)
         if (fetch_valid[p] === 1'b1 && fetch_ready[p] === 1'b1)
           tile_beat[p] = (tile_beat[p] + 1) % TILE_BEATS[p];
@@ -83,6 +99,25 @@ module bdof_gate_probe #(
     idle[BRIDGE] = core_reset_n === 1'b1 && csr_reset_n === 1'b1 && reg_req === 1'b0 && reg_ack === 1'b0;
     idle[REGISTERS] = idle[CORE] && idle[BRIDGE];
     idle[PASSTHRU] = pt_reset_n === 1'b1 && pt_in_valid === 1'b0;
+
+    // Register gate in blocks of modes 2 and 3
+    reinterp_only = seen_core_reset && seen_csr_reset && idle[BRIDGE] && modes_in_flight.size() > 0;
+    foreach (modes_in_flight[b])
+      if (modes_in_flight[b] < 2'd2)
+        reinterp_only = 1'b0;
+    if (reinterp_only && scan_en === 1'b0) begin
+      reinterp_cycles++;
+      if (gate_enable[REGISTER_GATE] === 1'b0) begin
+        reinterp_closed++;
+      end else if (cmd_accept === 1'b1 || block_sent === 1'b1) begin
+        reinterp_open_events++;
+      end else begin
+        reinterp_open_other++;
+        if (reinterp_open_other <= 5)
+          $error("clock gate %s open with no acceptance, completion or register access in a block of mode 2 or 3",
+                 NAMES[REGISTER_GATE]);
+      end
+    end
 
     // Stretches are judged only once every domain has been reset, since a random start state
     // can hold any enable. A gate may open for a few cycles early in a stretch (a half released after
@@ -135,6 +170,9 @@ module bdof_gate_probe #(
     $display("clock gates: %0d gates, %0d idle stretches of %0d cycles or more, %0d times a gate was open in one",
              GATES, judged_total, IDLE_CYCLES, stuck);
     $display("FIGURE gate_close_cycles_max %0d", close_max_all);
+    $display("register gate in blocks of modes 2 and 3 without register access: closed %0d of %0d cycles, open %0d at acceptances and completions, %0d otherwise",
+             reinterp_closed, reinterp_cycles, reinterp_open_events, reinterp_open_other);
+    $display("FIGURE register_gate_closed_reinterp_cycles %0d", reinterp_closed);
   end
 
 endmodule
@@ -146,6 +184,7 @@ bind bdof bdof_gate_probe u_gate_probe (
   .pt_reset_n   (pt_reset_n),
   .cmd_valid    (cmd_valid),
   .cmd_accept   (cmd_accept),
+  .cmd_mode     (cmd_data[1:0]),
   .fetch_valid  ({fetch_pred1_valid, fetch_pred0_valid, fetch_ref1_valid, fetch_ref0_valid}),
   .fetch_ready  ({fetch_pred1_ready, fetch_pred0_ready, fetch_ref1_ready, fetch_ref0_ready}),
   .out_valid    (out_valid),
