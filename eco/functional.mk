@@ -71,7 +71,8 @@ $(FUNCTIONAL_BUILD)/eco148/round1.changes: $(FUNCTIONAL_LAYOUT_eco148)
 $(FUNCTIONAL_BUILD)/eco152/round1.changes: $(FUNCTIONAL_LAYOUT_eco152)
 
 # Rounds
-# Round 1 lays the patch on the grade's signed-off layout, round 2 the repair written from round 1.
+# Round 1 lays the patch on the grade's signed-off layout, and rounds 2 and 3 the repairs written from the round
+# before on the parasitics of its sign-off slack run.
 FUNCTIONAL_IN_1 = $(abspath $(FUNCTIONAL_START_$(1)))/6_final.odb
 FUNCTIONAL_IN_2 = $(abspath $(FUNCTIONAL_BUILD))/$(1)/round1.odb
 FUNCTIONAL_IN_3 = $(abspath $(FUNCTIONAL_BUILD))/$(1)/round2.odb
@@ -93,7 +94,9 @@ $(foreach grade,$(FUNCTIONAL_GRADES),$(foreach round,1 2 3,$(eval $(call functio
 # Repair lists
 # Run by hand: sign-off's slack check of the round before, with FUNCTIONAL_SIGNOFF naming its folder, and the
 # generator, which times that round with the parasitics it extracted.
-FUNCTIONAL_SETUP_MARGIN_PS ?= 2
+# Round 3 aims 6 ps high: sign-off read round 2's new long nets 16 to 31 ps worse than its generator had
+# estimated them before they were routed.
+FUNCTIONAL_SETUP_MARGIN_PS ?= $(if $(filter 3,$(FUNCTIONAL_ROUND)),6,2)
 .PHONY: functional-list
 functional-list:
 	@test -n "$(FUNCTIONAL_GRADE)" -a -n "$(FUNCTIONAL_ROUND)" -a -n "$(FUNCTIONAL_SIGNOFF)"
@@ -122,9 +125,9 @@ $(FUNCTIONAL_BUILD)/%_equiv.txt: $(FUNCTIONAL_BUILD)/%.v $(FUNCTIONAL_SYNTH)/bdo
 	tail -n 5 $(FUNCTIONAL_BUILD)/$*_equiv/equiv.log > $@
 
 # Final report and merged GDS of each grade's last round
-FUNCTIONAL_ROUNDS_base ?= 1
-FUNCTIONAL_ROUNDS_eco148 ?= 1
-FUNCTIONAL_ROUNDS_eco152 ?= 1
+FUNCTIONAL_ROUNDS_base ?= 3
+FUNCTIONAL_ROUNDS_eco148 ?= 3
+FUNCTIONAL_ROUNDS_eco152 ?= 3
 FUNCTIONAL_STAMPS := $(FUNCTIONAL_BUILD)/stamps
 INPUTS_functional_base = $(FUNCTIONAL_BUILD)/base/round$(FUNCTIONAL_ROUNDS_base).odb
 INPUTS_functional_eco148 = $(FUNCTIONAL_BUILD)/eco148/round$(FUNCTIONAL_ROUNDS_eco148).odb
@@ -178,7 +181,9 @@ checks-functional-bad:
 	@mkdir -p $(FUNCTIONAL_BUILD)/bad
 	bash scripts/expect_failure.sh $(FUNCTIONAL_BUILD)/bad/tree_buffer.log '^FAIL clock tree: 2 changes' \
 	  python3 scripts/check_eco.py --new-sinks --base tests/cases/eco_base.def --eco tests/cases/functional_bad.def
+	@echo "new flop sinks alone: the clock tree must pass (3 flops in 40 cells fail the footprint, which is not judged here)"
 	python3 scripts/check_eco.py --new-sinks --base tests/cases/eco_base.def --eco tests/cases/functional_sinks.def \
-	  | grep '^PASS clock tree'
+	  > $(FUNCTIONAL_BUILD)/bad/new_sinks.log || true
+	grep '^PASS clock tree' $(FUNCTIONAL_BUILD)/bad/new_sinks.log
 	bash scripts/expect_failure.sh $(FUNCTIONAL_BUILD)/bad/revision_a.log 'Verdict: NOT EQUIVALENT' \
 	  $(MAKE) --no-print-directory equiv-functional-revision-a
