@@ -28,7 +28,7 @@ $(GATESYN) ref --top bdof --ignore-assertions $(addprefix --lib ,$(EQUIV_LIBS)) 
 python3 tools/strip_port.py scan_out < $(2) > $(1)/in/net.v
 cp -r $(or $(4),$(SYNTH_DIR))/stages $(1)/in/stages
 sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(1)/job.yaml
-cd $(1) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; status=$$?; \
+status=0; cd $(1) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
   tail -n 5 equiv.log; echo "eqcheck exit $$status"; test $$status -eq 0
 endef
 
