@@ -71,22 +71,7 @@ report_worst_slack -max -digits 4
 # margin with hold kept at 3 ps.
 repair_timing -setup -setup_margin $margin -skip_last_gasp
 report_worst_slack -max -digits 4
-foreach pass {1 2} {
-    swap_paths 600 $margin 3
-    upsize_paths 600 $margin 3
-    report_worst_slack -max -digits 4
-}
-
-# Useful skew at the core clock's leaves of what is still under the margin, loaded leaves among them
-set leaves [late_clock_leaves $margin]
-puts "clock leaves of paths under $margin ps: [llength $leaves]"
-if {[llength $leaves]} {
-    unset_dont_touch [get_cells $leaves]
-    skew_leaves_best $leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 3 $margin 0.3 1
-    set_dont_touch [get_cells $leaves]
-    report_worst_slack -max -digits 4
-}
+close_late_paths $margin
 
 # Hold, where the new sinks or the repair left a miss
 if {[sta::worst_slack -min] < 0.001} {

@@ -467,3 +467,22 @@ proc fast_enable_flops {target_ps hold_floor_ps} {
     }
     puts "scan flops with the fastest scan enable: $kept"
 }
+
+# Sizes and flavours along every path under the margin with hold kept at 3 ps, twice, then useful skew at
+# the core clock's leaves of what is still under it, loaded leaves among them
+proc close_late_paths {margin} {
+    foreach pass {1 2} {
+        swap_paths 600 $margin 3
+        upsize_paths 600 $margin 3
+        report_worst_slack -max -digits 4
+    }
+    set leaves [late_clock_leaves $margin]
+    puts "clock leaves of paths under $margin ps: [llength $leaves]"
+    if {[llength $leaves]} {
+        unset_dont_touch [get_cells $leaves]
+        skew_leaves_best $leaves {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+            BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} 3 $margin 0.3 1
+        set_dont_touch [get_cells $leaves]
+        report_worst_slack -max -digits 4
+    }
+}

@@ -78,8 +78,9 @@ class Layout:
 
 
 # Taps
-def family(layout, net):
-    # Nets tied to net through buffers and inverters, in either direction, with True where they carry its value
+def family(layout, net, downstream=False):
+    # Nets tied to net through buffers and inverters, with True where they carry its value. Both ways by
+    # default, or only from input to output.
     found = {net: True}
     todo = [net]
     while todo:
@@ -88,7 +89,7 @@ def family(layout, net):
             if inst == "PIN":
                 continue
             master = layout.components[inst][0]
-            if not master.startswith(("BUF", "INV")):
+            if not master.startswith(("BUF", "INV")) or (downstream and pin != "A"):
                 continue
             other = layout.pin_net.get((inst, "Y" if pin == "A" else "A"))
             if other and other not in found:
@@ -135,24 +136,6 @@ def row_start_net(layout, flops):
     if not candidates:
         fail("no net carries the enable itself")
     return first if positive else candidates[0]
-
-
-def buffered_copies(layout, net):
-    # Nets that carry the same value as net through buffers, and their complements through inverters.
-    copies = {net: True}
-    todo = [net]
-    while todo:
-        current = todo.pop()
-        for inst, pin in layout.nets[current]:
-            if inst == "PIN":
-                continue
-            master = layout.components[inst][0]
-            if master.startswith(("BUF", "INV")) and pin == "A":
-                out = layout.pin_net.get((inst, "Y"))
-                if out and out not in copies:
-                    copies[out] = copies[current] ^ master.startswith("INV")
-                    todo.append(out)
-    return [name for name, same in copies.items() if same]
 
 
 def nearest(points, x, y):
@@ -219,7 +202,7 @@ def main():
 
     # Core reset: the synchronizer's output and its buffered copies
     bypass = layout.flop(r"u_rst_core\.u_bypass")
-    reset_nets = buffered_copies(layout, layout.net(bypass, "Y"))
+    reset_nets = [name for name, same in family(layout, layout.net(bypass, "Y"), downstream=True).items() if same]
 
     # Names
     def cell_name(name):
