@@ -21,10 +21,3 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_masters $out/bdof.v
 write_verilog -include_pwr_gnd $out/bdof_physical.v
-
-# Parasitics
-# ASAP7 has one set of extraction rules, so one extraction serves the slow, typical and fast corners.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-foreach corner {ss tt ff} {
-    write_spef $out/bdof_$corner.spef
-}

@@ -19,3 +19,17 @@ read_sdc constraints/bdof_$::env(HANDOFF_MODE).sdc
 set_propagated_clock [all_clocks]
 
 write_sdc $::env(HANDOFF_SDC)
+
+# Board driver by cell name alone
+# The writer names the library of the first corner in each set_driving_cell, which a session with the
+# typical or fast libraries alone can't read. Without it the driver is taken from the corner in use.
+set file [open $::env(HANDOFF_SDC)]
+set constraints [read $file]
+close $file
+set constraints [regsub -all -line {^(set_driving_cell) -library \S+} $constraints {\1}]
+if {[regexp -line {^set_driving_cell .*-library} $constraints]} {
+    error "handoff_sdc: a driving cell keeps its library"
+}
+set file [open $::env(HANDOFF_SDC) w]
+puts -nonewline $file $constraints
+close $file
