@@ -172,8 +172,9 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the three revisions: the layouts to GDS, then one after the other the sign-off command
-# on each, eco152's slack at its target, the project's own checks and the hand-off views. The sign-off runs
+# The whole sign-off of the three grades: revision A's layouts to GDS and their digests, the functional round on
+# each, then one after the other the sign-off command on each, the shift-mode slack of scan_en, the project's
+# own checks and the hand-off views. The sign-off runs
 # go one at a time: side by side, four of them and the own checks needed more than the machine's 47 GB, and
 # two were killed. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the release
 # bars. Each sign-off run checks with SIGNOFF_JOBS processes, which changes only how long it takes.
@@ -182,17 +183,17 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 signoff:
 	built=0; signed=0; \
-	$(MAKE) -k final eco148 eco152 || built=$$?; \
+	$(MAKE) -k final eco148 eco152 check-revision-a functional || built=$$?; \
 	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 scan-en-slack own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
-signoff-base: final
+signoff-base: functional-base
 	signoff run signoff/bdof.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof $(SIGNOFF_ARGS)
 
-signoff-eco148: eco148
+signoff-eco148: functional-eco148
 	signoff run signoff/bdof_eco148.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
 
-signoff-eco152: eco152
+signoff-eco152: functional-eco152
 	signoff run signoff/bdof_eco152.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
 
 # Shift-mode slack of the paths from scan_en, setup and hold at every corner of each revision, timed with the
@@ -226,9 +227,11 @@ scan-en-slack:
 	CLK_PERIOD_PS=$(HANDOFF_PERIOD_base) bash scripts/expect_failure.sh $(SCAN_EN_DIR)/bad.log \
 	  'no timed path starts at scan_en' $(PNR_COMMAND) scripts/scan_en_slack.tcl | tail -n 2
 
-own-checks: final eco148 eco152
+own-checks: final eco148 eco152 functional
 	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \
-	  checks-eco148-bad checks-eco152 check-views check-views-bad
+	  checks-eco148-bad checks-eco152 check-revision-a-bad equiv-functional-base equiv-functional-eco148 \
+	  equiv-functional-eco152 checks-functional-base checks-functional-eco148 checks-functional-eco152 \
+	  checks-functional-bad check-views check-views-bad handoff-correlate-all handoff-correlate-bad
 
 # The 1.48 GHz revision
 include eco/eco148.mk

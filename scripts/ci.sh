@@ -26,7 +26,7 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad layout equiv checks checks_bad probes probes_bad eco eco_layout eco_equiv eco_checks eco_checks_bad eco152 eco152_layout eco152_equiv eco152_checks}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad equiv checks checks_bad probes probes_bad eco eco_equiv eco_checks eco_checks_bad eco152 eco152_equiv eco152_checks revision_a revision_a_bad functional layout eco_layout eco152_layout functional_equiv functional_checks functional_checks_bad views_bad}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
@@ -38,7 +38,7 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         early)         step early make early ;;
         floorplan)     step floorplan make check-floorplan ;;
         floorplan_bad) step floorplan_bad make check-floorplan-bad ;;
-        layout)        step layout signoff run signoff/bdof.toml --only placement,macros,grid,routing,slack -j 8 --out build/signoff/ci-layout ;;
+        layout)        step layout signoff run signoff/bdof.toml --only placement,macros,grid,routing,frozen,slack -j 8 --out build/signoff/ci-layout ;;
         equiv)         step equiv make equiv ;;
         checks)        step checks make -k checks ;;
         checks_bad)    step checks_bad make -k checks-bad ;;
@@ -53,6 +53,13 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         eco152_layout) step eco152_layout signoff run signoff/bdof_eco152.toml --only frozen,routing,slack -j 8 --out build/signoff/ci-eco152 ;;
         eco152_equiv)  step eco152_equiv make equiv-eco152 ;;
         eco152_checks) step eco152_checks make -k checks-eco152 ;;
+        revision_a)    step revision_a make check-revision-a ;;
+        revision_a_bad) step revision_a_bad make check-revision-a-bad ;;
+        functional)    step functional make functional ;;
+        functional_equiv) step functional_equiv make -k equiv-functional-base equiv-functional-eco148 equiv-functional-eco152 ;;
+        functional_checks) step functional_checks make -k checks-functional-base checks-functional-eco148 checks-functional-eco152 ;;
+        functional_checks_bad) step functional_checks_bad make -k checks-functional-bad ;;
+        views_bad)     step views_bad make handoff-correlate-bad ;;
         *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;
     esac
 done
