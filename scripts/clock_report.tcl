@@ -98,6 +98,15 @@ puts [format "%-15s %8.1f %8.1f %8.1f %8.1f" "register files" $macro_low $macro_
 puts [format "Register files lead the registers' mean by %.1f ps on average and %.1f ps at the latest pin" \
           [expr {$register_mean - $macro_mean}] [expr {$register_mean - $macro_high}]]
 
+# Clock-pin slew, for the record
+# The specification's limit applies at the typical corner, which sign-off judges, so this corner's slew is
+# printed and not judged.
+set slews [lmap pin [concat $register_pins $macro_pins] {get_property $pin slew_max_rise}]
+if {[llength $slews] == 0 || [lsearch -not -regexp $slews {^[0-9.eE+-]+$}] >= 0} {
+    error "clock_report: no rising slew on the clock pins"
+}
+puts [format "Largest rising slew at a clock pin: %.1f ps" [tcl::mathfunc::max {*}$slews]]
+
 result [expr {$skew <= $skew_limit}] \
     [format "%s: register skew %.1f ps, limit %.1f ps (5%% of the period)" $corner $skew $skew_limit]
 result [expr {$macro_high < $register_mean}] \
