@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each fault that could
 be shown with a failing case is listed below with its fix and the test or run
-that covers it. Rows 13 to 15 come from a second review of the fixed plan. A
+that covers it. Rows 13 to 15 come from a second review of the fixed plan,
+and rows 16 to 21 from the review of netlist revision B, which adds the
+REINTERP counter as a functional ECO on the graded layouts. A
 finding is serious where the plan as written would break the function, a
 target or a limit in ordinary use, and moderate where it does so only in a
 corner case or where a limit cannot be met by any design.
@@ -161,3 +163,74 @@ runs/.
      - The windows hold three rows read ahead, so the first three rows of
        the next block are in place at the boundary.
      - workload (block_cycles)
+   * - 16
+     - One mode 2 block and no register access. If the decision counter and
+       the count slots were clocked on the register block's gated branch,
+       they would see no edge in the block's 192 or so cycles, so REINTERP
+       would add 0 or a stale slot instead of 16.
+     - serious
+     - Each new flop sits on the clock branch of its own unit: the decision
+       counter on the output stage's, the count slots on the output
+       buffer's, the counter bits on the register block's beside BLOCKS.
+     - modes (blocks of every mode with no register access, REINTERP read
+       after each group); probes (every clock gate, the register block's
+       among them, closed in the idle stretches of those runs)
+   * - 17
+     - Block n (mode 1) decides subblock 15 at cycle c, and block n+1
+       (mode 2) decides subblock 0 at c+4, before block n's last row reaches
+       the buffer. A count kept until the buffer takes it gives block n 1
+       and block n+1 15.
+     - moderate
+     - The output stage latches the count at the block's sixteenth decision
+       and clears its counter in that cycle. A buffer's slot is written at
+       each of its subblocks, so it is final with the block's last one.
+     - motion_store (18 blocks of changing modes back to back, at full
+       rate and with ``out_ready`` stalls, REINTERP read after every
+       completion)
+   * - 18
+     - eco152 had 0.02 ps of setup. The new sinks on a register block leaf,
+       and the load that the taps add to the count-enable and read-data
+       nets, would make paths near 0 fail.
+     - serious
+     - The functional round may resize loaded leaf buffers and buffers the
+       tapped nets, and it ends with setup and hold repair at the grade's
+       period. Every touched cell counts in the footprint.
+     - sign-off slack of each grade after its rounds; the footprint, SLVT
+       and clock-tree checks (runs/functional-1.rst)
+   * - 19
+     - With revision B's RTL in the checkout, a clean build synthesizes the
+       base from it. The base no longer matches the released one, the
+       timing rounds miss their cells, and their equivalence to revision A
+       fails. Reaching revision A through history fails on an exported
+       tree or a shallow clone.
+     - serious
+     - The base and the timing rounds are built and proved from revision
+       A's RTL, which the build recovers by applying the committed reverse
+       patch to a copy of ``rtl/``.
+     - ``check-revision-a`` (release 1.2's DEF digests, rebuilt before the
+       functional round), and a build from a tree exported without its
+       history
+   * - 20
+     - Software clears BLOCKS, a mode 2 block completes, then it clears
+       REINTERP: the pair reads 1 block and 0 subblocks. Back-to-back reads
+       straddle completions the same way, since accesses are 30 to 60 ns
+       apart and blocks 42 to 45 ns.
+     - moderate
+     - REINTERP counts the subblocks of completed blocks. The interface
+       specification states that the two are separate accesses, consistent
+       as a pair only while STATUS shows idle.
+     - regs (pairs cleared and read while blocks complete, writes met by a
+       completion, the wrap)
+   * - 21
+     - The plan frees a count slot only when its block's last beat moves.
+       The output buffer frees a buffer once the block's last row is read,
+       so the next block fills it while the last beats of the one before
+       still wait for ``out_ready``. With one slot a buffer, that block's
+       count is overwritten before the block completes.
+     - moderate
+     - The output buffer keeps one slot a buffer and moves the count into
+       a register of its own when the block's last row is read. The next
+       block's last row can be read only after this block's last beat has
+       moved, so the register holds until the completion.
+     - motion_store and random1 (``out_ready`` stalls that hold back the
+       last beat, REINTERP read while it is held)

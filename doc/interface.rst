@@ -138,9 +138,10 @@ REINTERP lets software see what THRESH costs. It counts the subblocks that
 took the re-interpolation path, all 16 of a re-interpolation block and those
 over the threshold in an adaptive block (the function page says which). A
 block adds its count (0 to 16) in the ``clk`` cycle in which BLOCKS counts it,
-so a block dropped by ``rst_n`` adds nothing to either. The counter wraps from
-0xFFFFFFFF to 0 like BLOCKS. REINTERP appeared in revision B of the netlist;
-revision A reads 0 at address 0x07 and ignores writes there.
+so a block dropped by ``rst_n`` adds nothing to either, and ``rst_n`` clears
+REINTERP with BLOCKS. ``csr_rst_n`` alone leaves both as they are. The
+counter wraps from 0xFFFFFFFF to 0 like BLOCKS. REINTERP appeared in revision
+B of the netlist. Revision A reads 0 at address 0x07 and ignores writes there.
 
 Register handshake
 ------------------

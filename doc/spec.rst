@@ -610,3 +610,74 @@ path 1.2 ps late, and round 6, four cell swaps on that path, met 657.9 ps
 at SS is 0.02 ps: a timing ECO on the frozen layout reached 1.52 GHz once
 functional timing no longer carried the test enable, but with nothing to
 spare.
+
+Netlist revision B
+------------------
+
+Revision A is the RTL that the three grades were built and signed off from
+(frozen at commit 3f0dd4c). Revision B adds one register, REINTERP at address
+0x07, which counts the re-interpolated subblocks of completed blocks, and
+nothing else: no port, clock, macro, clock gate or unit changes. ``rtl/``,
+the model, the testbench and the specification describe revision B, the
+delivered design. Revision B's RTL is frozen at commit a188d81.
+
+The count is kept in three places, each on the clock branch of its own unit
+and so behind that unit's clock gate:
+
+==============  ====================================  =====  ==================
+unit            register                              flops  updated
+==============  ====================================  =====  ==================
+output stage    ``reinterp_count_q``,                 11     the cycle after
+                ``block_reinterp``,                          each subblock row
+                ``row_started_q``                            starts
+output buffer   ``reinterp_slot_q`` (one a buffer),   15     at each subblock,
+                ``sent_reinterp``                            and at the block's
+                                                             last row read
+register block  ``reinterp``, beside BLOCKS           32     when BLOCKS counts
+                                                             a block, or at a
+                                                             write
+==============  ====================================  =====  ==================
+
+The output stage adds each row's re-interpolated subblocks to its 5-bit
+counter in the cycle after the row starts. At the block's last row it
+latches the block's count and clears the counter in that cycle, so the next
+block's decisions, which follow without a pause, count afresh. The output
+buffer writes the count into the slot of the buffer that the block fills,
+and moves it into ``sent_reinterp`` when the block's last row is read, since
+the buffer can then take the next block while the last beats still wait for
+``out_ready``. The register block adds ``sent_reinterp`` in the ``clk`` cycle
+in which BLOCKS counts the block. Every new flop is a scan flop with a
+synchronous reset from ``rst_n``'s synchronizer.
+
+The base layout is still built from revision A and routed as released, and
+the timing rounds of eco148 and eco152 stay proved against revision A. The
+build recovers revision A by applying the committed reverse patch
+(``eco/revision_a.patch``) to a copy of ``rtl/``, so an exported tree without
+history rebuilds every layout. ``make check-revision-a`` compares the three
+layouts with release 1.2's DEF digests before the functional round starts.
+
+Functional round
+~~~~~~~~~~~~~~~~
+
+Revision B reaches each grade (base at 704.2 ps, eco148 at 675.7 ps, eco152
+at 657.9 ps) as a functional ECO laid last on that grade's routed database,
+not as a new implementation. Synthesis maps revision B's new logic alone as
+a patch (``eco/reinterp_patch.sv``, 401 cells with 58 flops), whose inputs
+are nets of the routed netlist. A script writes the change list of each
+grade from its DEF. It places the new cells in free sites beside the logic
+they connect to, connects each new flop to an existing leaf net of its
+unit's clock branch, and stitches it into the nearest ``clk`` chain (chains
+7, 10 and 12 grow by 15, 32 and 11 flops, and chain 15 on ``csr_clk`` is
+unchanged). No placed cell moves, and only the changed nets are routed.
+
+Two repair rounds follow at the grade's period, each written from the
+parasitics of the round before as sign-off extracts them: the first buffers
+the count's long nets from the output buffer to the register block and
+sizes what is late, the second swaps flavours and sizes with a margin of
+6 ps. The footprint counts every cell added, resized, swapped or moved from
+the signed-off base over all rounds of the grade, and stays within 3%. The
+SLVT cap of 32% and the clock-tree rule (only new sinks on existing leaves
+and resized buffers) hold as for the timing rounds. Each grade's final
+netlist is proved equal to revision B's RTL with ``scan_en`` held at 0, and
+the same proof against revision A's RTL must fail. The rounds and their
+slack are recorded in runs/functional-1.rst.

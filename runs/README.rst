@@ -47,6 +47,15 @@ record-4        1726b92     eco152, 6 PASS   +0.02       0           +3.0   -   
 release-1.2     a2ec13d     base (PASS)      +22.8       0           +8.2   -         0      14,224
 release-1.2     a2ec13d     eco148 (PASS)    +2.2        0           +4.9   -         0      14,226
 release-1.2     a2ec13d     eco152 (PASS)    +0.02       0           +3.0   -         0      14,235
+fn-base-1       7ca978f     rev. B round 1   -157.9      -3,410      +5.1   -         0      -
+fn-base-2       59d1c6d     rev. B round 2   -18.8       -122.5      +4.7   -         0      -
+fn-eco148-1     7ca978f     rev. B round 1   -187.2      -4,296      +4.6   -         0      -
+fn-eco148-2     59d1c6d     rev. B round 2   -14.2       -72.7       -      -         0      -
+fn-eco152-1     7ca978f     rev. B round 1   -203.9      -4,792      +3.0   -         0      -
+fn-eco152-2     59d1c6d     rev. B round 2   -28.7       -167.1      +3.0   -         0      -
+signoff-4       59d1c6d     base (PASS)      +12.2       0           +4.8   -         0      14,279
+signoff-4       59d1c6d     eco148 (PASS)    +4.8        0           +4.7   -         0      14,281
+signoff-4       59d1c6d     eco152 (PASS)    +4.3        0           +3.0   -         0      14,291
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -88,6 +97,13 @@ Records:
   checkout.
 * release-1.2.rst: the release run of the three revisions on the corrected
   constraints, eco152 at 657.9 ps, from one clean checkout in one run.
+* functional-1.rst: revision B's counter laid on the three grades as a
+  functional ECO, its two repair rounds, the slack of each round
+  (fn-*grade*-*round*) and the sign-off of each grade (signoff-4); revision
+  A's layouts rebuilt bit for bit before it, also from an exported tree.
+* handoff-3.rst: the hand-off parasitics extracted as sign-off extracts
+  them, the views' timing against sign-off on release 1.2's layouts
+  (handoff-3) and on revision B's (handoff-4).
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its
@@ -109,7 +125,14 @@ differed from that commit: signoff-1 ran the RTL of 3f0dd4c through the flow
 as it stood before 6ba1446, and ir-1 a ran 6ba1446 with the earlier grid. Area from signoff-1 on is the
 standard-cell area that sign-off reports, without macros.
 
-The RTL is frozen at commit 3f0dd4c. The outline joins the limits as a die
+The fn-*grade*-*round* rows are ``signoff run --only slack`` on each
+functional round at the grade's period, stopped once the functional mode's
+reports were written (a dash marks a hold figure not yet written). Round 3
+of each grade is the layout that signoff-4 signed off, with ``--record``
+(runs/signoff.csv).
+
+Revision A's RTL was frozen at commit 3f0dd4c, and revision B's is frozen at
+commit a188d81. The outline joins the limits as a die
 of 251.2 x 116.3 um and a core of 247.1 x 112.0 um, filled to 61.9% at the
 floorplan.
 
