@@ -1,6 +1,6 @@
-# Placement picture for the README, from the base's routed layout
+# Placement picture for the README, from the base grade's routed layout of revision B
 
-PLACEMENT_DEF ?= build/bdof/flow/results/asap7/bdof/base/6_final.def
+PLACEMENT_DEF ?= build/functional/base/flow/results/asap7/bdof/functional/6_final.def
 PLACEMENT_WORK := build/images
 OPENROAD ?= openroad
 
