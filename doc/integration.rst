@@ -11,39 +11,36 @@ page gives what the chip needs beyond the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC). The ports and their protocols are specified in the
 interface specification.
 
-We deliver three revisions with the same outline, pins, power grid and macro
-placement. The base revision runs ``clk`` at 1.42 GHz (704.2 ps). The
-``eco148`` revision runs it at 1.48 GHz (675.7 ps) and is made by timing ECO
-on the routed base. The ``eco152`` revision is made by further timing ECO
-rounds on ``eco148``'s layout and runs it at 1.52 GHz (657.9 ps). Unless a
-table says otherwise, the figures below are those of the base revision, taken
-from its whole sign-off run (signoff-2, the layout of commit 6ba1446 with the
-RTL of commit 3f0dd4c) and from that run's timing reports. The figures of
-``eco148`` come from the release run of release 1.0 (runs/release-1.0.rst),
-which signed off both of the first revisions at commit c1dca6a. The release
-runs rebuilt the base layout bit for bit and gave the same base figures as
-signoff-2, so the columns compare like with like.
+The delivered netlist is revision B. It differs from revision A, the RTL of
+release 1.2, in one register: REINTERP at address 0x07, which counts the
+re-interpolated subblocks (see Register port). We deliver it in three grades
+with the same outline, pins, power grid and macro placement. The base grade
+runs ``clk`` at 1.42 GHz (704.2 ps). ``eco148`` runs it at 1.48 GHz
+(675.7 ps) and is made by timing ECO on the routed base, and ``eco152`` runs
+it at 1.52 GHz (657.9 ps) after further timing ECO rounds on ``eco148``'s
+layout. Revision B's 58 flops and their logic were then laid on each grade's
+signed-off layout as a functional ECO round (runs/functional-1.rst), so every
+grade keeps its released layout apart from those cells and their repair.
 
-The functional constraints now hold ``scan_en`` low (see Scan), which
-changes timing figures but no layout. The port timing figures below come from
-sign-off's slack checks on the new constraints: run constraints-1 for the
-base and ``eco148`` (commit 58fb2b1) and run eco152-r6 for ``eco152`` at
-657.9 ps (``eco152``'s round 6, configured from commit e1f7afe). ``eco152``'s
-power and drop come from runs record-3 and eco152-ir at 657.9 ps. Release
-1.2's run (runs/release-1.2.rst), one ``make signoff`` with the release bars
-from a clean clone of commit a2ec13d, signed off all three revisions on these
-constraints, rebuilt every layout bit for bit and gave the same slack, power
-and drop figures, and the same hand-off views but for the GDS files' dates.
-``eco152``'s other figures (clock tree, arrivals) are those of its layout,
-which round 6 changed in four cells off the clock tree.
+Unless a table says otherwise, the figures below come from run signoff-4, the
+whole sign-off of each grade on the layouts and testbench of commit 59d1c6d,
+and from that run's timing reports. It gave SIGNOFF PASS on all three grades
+with 29 checks each, without the release bars. The figures of the hand-off
+views come from run handoff-4, the views of revision B built from the same
+layouts (runs/handoff-3.rst). Figures marked as our own come from the
+project's checks of the functional round (checks-functional), which include
+a clock report and a scan shift simulation of each grade. Release 1.2
+(runs/release-1.2.rst) delivered revision A on the same grades, and its
+figures appear here only where they explain a change. A release run of
+revision B from a clean checkout has not been made yet.
 
 Pins
 ----
 
 Pins sit on all four edges, grouped by interface. Positions are measured on
 the base layout (commit 6ba1446) from the die's south-west corner, along the
-edge. The order of
-the pins within a group is in the LEF view.
+edge. Every grade and both revisions have the same pins (sign-off's frozen
+check in signoff-4). The order of the pins within a group is in the LEF view.
 
 =====  =======  ======  ========================================  ======  ==================
 edge   layers   pins    ports                                     count   position (um)
@@ -91,25 +88,39 @@ clock pin as a sink with the insertion delay in the table and balance its tree
 so that this mean arrival lines up with the neighbours' registers. The table
 gives the arrival of the rising edge at the register clock pins, counted from
 the clock pin with its modelled BUFx2 driver, as the midpoint of the early and
-late arrival under the 5% derate. The port skew is the largest distance of a
-port register from the mean.
+late arrival under the 5% derate, in the base grade. The port skew is the
+largest distance of a functional port register from the mean (2,131 on
+``clk`` and 76 on ``csr_clk``, sign-off's clocks check).
 
 =======  =========  ================  =========  ================  ===========  ===========
 corner   ``clk``    ``clk``           csr_clk    csr_clk           port skew    port skew
          mean (ps)  spread (ps)       mean (ps)  spread (ps)       clk (ps)     csr_clk (ps)
 =======  =========  ================  =========  ================  ===========  ===========
-SS       249.8      241.8 to 257.6    64.4       63.9 to 64.8      8.0          0.5
-TT       183.6      176.1 to 190.8    47.8       47.3 to 48.3      7.4          0.6
-FF       147.0      137.6 to 154.3    38.4       37.8 to 39.0      9.4          0.6
+SS       250.0      242.3 to 260.4    64.6       64.2 to 65.1      6.2          0.4
+TT       183.7      176.1 to 194.3    48.0       47.4 to 48.5      5.7          0.5
+FF       147.1      137.6 to 157.3    38.5       37.9 to 39.1      6.2          0.6
 =======  =========  ================  =========  ================  ===========  ===========
 
-The arrivals cover the 15,186 register clock pins on ``clk`` and the 81 on
-``csr_clk``. The register files hang on a branch of their own ahead of the
-registers and are not part of the spread. Shift mode uses the same tree with
-the same arrivals. The ECO revisions keep the tree's structure, but its
-buffers may change size, so their arrivals are given again under Revisions.
-In ``eco148`` no clock buffer changed; in ``eco152`` twelve leaf buffers
-were made smaller for useful skew, which widens the spread of the arrivals.
+The arrivals cover the 15,244 register clock pins on ``clk`` and the 81 on
+``csr_clk``. Revision A had 15,186 on ``clk``. Revision B's 58 flops hang on
+existing leaf nets of their units' branches, and no clock buffer was added
+for them. The register block's leaves took 32 of them and now arrive latest,
+which moved the end of the spread at SS from 257.6 ps in release 1.2 to
+260.4 ps. The register files hang on a branch of their own ahead of the
+registers and are not part of the spread. Our own clock report, which reads
+late arrivals without derates, puts their latest clock pin 57.0 ps ahead of
+the registers' mean at SS and finds a register skew of 21.3 ps there (the
+limit is 5% of the period).
+
+Shift mode uses the same tree with the same arrivals. In shift mode every scan
+flop is a port register, so the port skew on ``clk`` is the largest distance
+of any register from the mean, 10.4, 10.6 and 10.2 ps at SS, TT and FF. The
+other grades keep the tree's structure, but its buffers may change size, so
+their arrivals are given again under Grades and revisions. In ``eco148`` no
+clock buffer changed. In ``eco152`` twelve leaf buffers were made smaller for
+useful skew, which widens the spread of the arrivals (own register skew 31.5
+ps at SS against a limit of 32.9 ps). ``csr_clk`` arrives 1.0 ps later on
+average in ``eco148`` and 1.4 ps later in ``eco152`` than in the base.
 
 Port timing
 -----------
@@ -123,24 +134,29 @@ every output loaded with 4 fF. The Liberty views carry no driver and take the
 input transition and the output load as table indexes, so the chip's own
 drivers and loads apply.
 
-The hold slack of the first pass-through stage depends on that driver. Timed
-from the hand-off views with no driver, the worst hold at ``pt_in_data`` is
--2.8 ps at SS, -1.0 ps at TT and -1.1 ps at FF (``pt_in_data[224]`` and
-``[360]``, runs/handoff-1.rst), where sign-off with the BUFx2 gives +16.6 ps
-at FF. In ``eco148`` the figures are the same. In ``eco152`` they are
--4.2 ps at SS, -1.9 ps at TT and -2.3 ps at FF on the same pins (the view runs of handoff-2), where sign-off gives
-+17.1 ps at FF. A chip that drives these
-pins with a faster edge than a BUFx2 through its wire must add that hold on
-its side.
+The hold slack of the first pass-through stage depends on that driver. With
+the BUFx2, sign-off gives +17.1 ps at FF in the base and +16.7 ps in
+``eco148`` and ``eco152`` (``pt_in_data[360]``, and ``[124]`` in
+``eco152``). The sessions that write the Liberty views of handoff-4 have no
+driver, so the inputs switch in zero time. Their worst hold is -1.2 ps at SS
+in the base, -1.1 ps in ``eco148`` and +0.04 ps in ``eco152``, and at least
++3.0 ps at TT and FF in every grade. Their logs give no pin, but in revision
+A's views the worst hold without a driver lay at the first pass-through stage
+(runs/handoff-1.rst). A chip that drives these pins with a faster edge than
+a BUFx2 through its wire must add that hold on its side.
 
-The SPEF views are the router's own extraction, not sign-off's. Timed with
-them and no board driver, the views' register paths read worse than at
-sign-off: the worst setup at SS is +15.4 ps in the base, -4.7 ps in
-``eco148`` and -9.5 ps in ``eco152``, inside the correlation array (runs
-handoff-2, as in release 1.1 for ``eco148``), where sign-off's extraction
-passes each revision. A chip that times the block flat with these SPEF files
-will see those paths; the Liberty views are written from the same sessions
-and carry their port timing, not the inner register paths.
+The SPEF views are extracted as sign-off extracts them, from the DEF with
+sign-off's rules and settings. Each grade's file is the same as the SS file of
+signoff-4 byte for byte but for the time stamp, and the one extraction serves
+all three corners. Timed with the netlist and SDC views in OpenROAD, each mode
+at each corner, the views give sign-off's worst setup and hold within 1 ps on
+every grade, and no difference had to be listed with a cause (handoff-4
+against signoff-4). The register paths agree to the thousandth of a ps. The
+largest difference, +0.58 ps of setup at TT in ``eco148``, is on the port path
+from ``pt_in_valid`` into the pass-through's clock gate, whose input delay
+counts from a reference register that the SDC views choose once for all three
+corners. The Liberty views are written from the same parasitics and carry the
+port timing, not the inner register paths.
 
 ==================================  =========  =====  ==========  ==========  ==========
 ports                               clock      share  base        ``eco148``  ``eco152``
@@ -172,27 +188,28 @@ The block fixes the hold of its own inputs against a minimum input delay of
 0. Its outputs are checked with a minimum output delay of 0 too, so a
 neighbour whose input register needs more hold than its wire gives must fix
 that on its side. The worst slack at each interface, over its inputs and
-outputs, was as follows in functional mode (constraints-1 for the base and
-``eco148``, eco152-r6 for ``eco152``, each at its own period).
+outputs, was as follows in functional mode (signoff-4, each grade at its own
+period).
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 ports                       setup, SS   setup, SS   setup, SS   hold, FF    hold, FF    hold, FF
                             base        ``eco148``  ``eco152``  base        ``eco148``  ``eco152``
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-``cmd_*``                   +59.5 ps    +43.0 ps    +31.8 ps    +13.8 ps    +13.9 ps    +14.6 ps
-``fetch_*``                 +54.2 ps    +37.5 ps    +26.4 ps    +15.4 ps    +15.6 ps    +16.0 ps
-``out_*``                   +54.9 ps    +38.2 ps    +27.3 ps    +18.4 ps    +18.6 ps    +18.9 ps
-``pt_in_*``, ``pt_out_*``   +46.4 ps    +32.7 ps    +23.8 ps    +16.6 ps    +16.8 ps    +17.1 ps
-``pt_rst_n``                +50.7 ps    +36.9 ps    +27.5 ps
-``reg_*``                   +4,943 ps   +4,939 ps   +4,940 ps   +9.3 ps     +9.5 ps     +9.8 ps
-``scan_in``, ``scan_out``   +145.2 ps   +128.6 ps   +116.7 ps   +11.3 ps    +13.7 ps    +14.0 ps
+``cmd_*``                   +54.0 ps    +37.3 ps    +25.7 ps    +14.4 ps    +13.6 ps    +14.2 ps
+``fetch_*``                 +54.5 ps    +38.3 ps    +25.8 ps    +15.4 ps    +14.9 ps    +15.5 ps
+``out_*``                   +54.4 ps    +38.1 ps    +26.4 ps    +16.3 ps    +15.7 ps    +15.7 ps
+``pt_in_*``, ``pt_out_*``   +45.9 ps    +32.5 ps    +22.9 ps    +17.1 ps    +16.7 ps    +16.7 ps
+``pt_rst_n``                +50.3 ps    +36.9 ps    +26.6 ps
+``reg_*``                   +4,943 ps   +4,939 ps   +4,940 ps   +9.3 ps     +9.5 ps     +10.0 ps
+``scan_in``, ``scan_out``   +145.3 ps   +129.0 ps   +115.9 ps   +11.3 ps    +13.7 ps    +14.0 ps
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 With ``scan_en`` held low, the scan row times only the chains' inputs and
 outputs at the core clock's budget (chain 15 at ``csr_clk``'s). In shift mode
-``scan_en``'s paths keep over 5.3 ns of setup at every corner in each
-revision, and at least 9.2 ps of hold at FF, into the register bridge's scan
-flops (``make scan-en-slack``, run scan-en-1, README).
+``scan_en``'s paths keep over 5.2 ns of setup at every corner in each grade,
+and at least 9.3 ps of hold at FF, into the register bridge's scan flops
+(signoff-4's shift-mode reports). Our own record of those paths
+(``make scan-en-slack``) was last made on revision A.
 
 Coefficient pass-through
 ------------------------
@@ -232,7 +249,7 @@ released through a two-stage synchronizer inside the block, so the chip may
 assert and release them at any time and only has to deliver a clean level
 without glitches. The interface specification (Resets) gives each reset's
 minimum length, in edges of its own clock, and what it clears and keeps. At
-the three revisions' periods the minimum lengths come to the following.
+the three grades' periods the minimum lengths come to the following.
 
 =============  ========  ===========  ===========  ===========  ==========================================
 reset          clock     base         ``eco148``   ``eco152``   clears, in short
@@ -263,17 +280,27 @@ a timeout must allow for the longest ``rst_n`` that the chip applies.
 reset cuts an access is in the interface specification (Register access and
 resets).
 
+Revision B adds REINTERP at address 0x07, which counts the subblocks that took
+the re-interpolation path in the blocks that BLOCKS has counted. Revision A
+read 0 at that address and ignored writes there, so software can tell the two
+netlists apart by writing 1 to 0x07 and reading it back. BLOCKS and REINTERP
+are two separate accesses, and a pair read or cleared while blocks complete
+can fall on either side of a completion. The pair is consistent only while
+STATUS shows idle. The interface specification (Registers, Concurrent
+updates) gives the register map and the outcome of each request that meets a
+completion.
+
 Power and IR drop
 -----------------
 
 The figures are for the sustained workload run of the testbench at the slow
-corner (SS, 0.63 V, 100 C), with ``clk`` at each revision's period (704.2,
-675.7 and 657.9 ps) and ``csr_clk`` at 10 ns.
+corner (SS, 0.63 V, 100 C), with ``clk`` at each grade's period (704.2,
+675.7 and 657.9 ps) and ``csr_clk`` at 10 ns, from signoff-4.
 The register files have a typical view only, so their power is the view's
 figure plus the 1.5 mW per macro that the specification's IR-drop target takes,
 and it is an estimate. The activity comes from a simulation without cell
 delays, so glitch power is left out. The workload takes about the same energy
-in every revision (295 nJ, 298 nJ in ``eco152``), but the faster revisions
+in every grade (295 nJ, 298 nJ in ``eco152``), but the faster grades
 run it in less time
 (1,282 ns in the base, 1,241 ns in ``eco148``, 1,222 ns in ``eco152``), so
 their power and drop are higher.
@@ -281,23 +308,24 @@ their power and drop are higher.
 =========================================  ===============  ===============  ===============
 figure                                     base             ``eco148``       ``eco152``
 =========================================  ===============  ===============  ===============
-total power                                230.3 mW         237.6 mW         243.9 mW
-standard cells                             44.4 mW          45.4 mW          47.2 mW
-of which clock tree                        8.2 mW           8.5 mW           8.7 mW
+total power                                230.3 mW         237.7 mW         244.0 mW
+standard cells                             44.4 mW          45.5 mW          47.4 mW
+of which clock tree                        8.3 mW           8.5 mW           8.7 mW
 register files (estimate)                  185.9 mW         192.3 mW         196.7 mW
 leakage                                    5.7 mW           5.7 mW           5.8 mW
 supply current                             366 mA           377 mA           387 mA
-static drop, VDD                           1.93% (12.2 mV)  2.01% (12.7 mV)  2.06% (13.0 mV)
-static drop, VSS                           1.79% (11.3 mV)  1.89% (11.9 mV)  1.94% (12.2 mV)
+static drop, VDD                           1.92% (12.1 mV)  2.01% (12.6 mV)  2.06% (13.0 mV)
+static drop, VSS                           1.80% (11.4 mV)  1.87% (11.8 mV)  1.92% (12.1 mV)
 =========================================  ===============  ===============  ===============
 
 The static drop is the block's own, from its M9 supply pins down to the cell
 rails, with ideal supplies on all 23 straps of each net. The worst points lie
 near (122.1, 34.3) um, in the channel between the two output register files.
-The drops of the chip's grid and the block's grid add. If the chip holds the total to 3% of
-0.63 V (18.9 mV) per rail, its own grid may drop at most 6.7 mV on VDD and
-7.6 mV on VSS up to the block's pins at this power. With ``eco148`` these
-budgets come to 6.2 mV and 7.0 mV, and with ``eco152`` to 5.9 mV and 6.7 mV.
+The drops of the chip's grid and the block's grid add. If the chip holds the
+total to 3% of 0.63 V (18.9 mV) per rail, its own grid may drop at most
+6.8 mV on VDD and 7.5 mV on VSS up to the block's pins at this power. With
+``eco148`` these budgets come to 6.2 mV and 7.1 mV, and with ``eco152`` to
+5.9 mV and 6.7 mV.
 
 Supply pins and routing layers
 ------------------------------
@@ -319,19 +347,19 @@ M7, M6 and M5 carry straps at a pitch of 5.4 um, M5 also joins the register file
 bars, and M1 and M2 are the cell rails.
 
 Signals route on M2 to M7 and use M1 only inside the cells. No signal wire
-lies above M7. The routed wire of signoff-2 splits over the layers as follows.
+lies above M7. The routed wire of signoff-4 splits over the layers as follows.
 
-=====  ==============
-layer  signal wire
-=====  ==============
-M2     106.3 mm
-M3     129.4 mm
-M4     151.8 mm
-M5     67.2 mm
-M6     119.4 mm
-M7     21.0 mm
-total  595.2 mm
-=====  ==============
+=====  ==========  ==========  ==========
+layer  base        ``eco148``  ``eco152``
+=====  ==========  ==========  ==========
+M2     106.9 mm    106.9 mm    107.4 mm
+M3     131.0 mm    131.2 mm    131.7 mm
+M4     153.7 mm    153.6 mm    154.0 mm
+M5     68.9 mm     69.0 mm     68.9 mm
+M6     120.8 mm    120.5 mm    119.8 mm
+M7     21.7 mm     21.6 mm     21.2 mm
+total  603.0 mm    602.9 mm    603.1 mm
+=====  ==========  ==========  ==========
 
 The block owns every layer from M1 to M9 over its whole area, so the chip's
 own signals must go around it, and only the coefficient bus goes through it.
@@ -347,77 +375,105 @@ high, and each synchronized reset follows its pin. The tester switches
 shift period after the clock edge that it follows, against either clock,
 and stay for a whole shift period around each switch, since its paths into
 the other clock's flops are only bound to settle within one shift period.
-The shift constraints time its paths into every scan flop and clock gate. The base layout has 16 chains, as its
-chain map and the scan shift check of run checks-1 show.
+The shift constraints time its paths into every scan flop and clock gate.
 
-=======================  ========  =======  =============
-chains                   clock     flops    polarity
-=======================  ========  =======  =============
-0, 2 to 7 and 9 to 14    clk       1,012    non-inverting
-1 and 8                  clk       1,011    inverting
-15                       csr_clk   77       inverting
-=======================  ========  =======  =============
+Every grade has 16 chains of the same lengths, 15,313 scan flops in all, as
+its chain map and our own scan shift simulation show (checks-functional,
+1,300 bits through each chain, 16 passed on each grade).
 
-The reset and crossing synchronizers and the register files are not on the
-chains. The chain order is in each revision's netlist.
+==========================  ========  =======  =============
+chains                      clock     flops    polarity
+==========================  ========  =======  =============
+0, 2 to 6, 9, 11, 13, 14    clk       1,012    non-inverting
+1 and 8                     clk       1,011    inverting
+7                           clk       1,027    inverting
+10                          clk       1,044    non-inverting
+12                          clk       1,023    inverting
+15                          csr_clk   77       inverting
+==========================  ========  =======  =============
 
-Revisions
----------
+Revision B's flops went into chains 7, 10 and 12, each after a flop of its own
+unit (15 of the output buffer, 32 of the register block and 11 of the output
+stage). Note that chains 7 and 12 invert in revision B but did not in
+revision A, so the test patterns must be made for revision B. The reset and
+crossing synchronizers and the register files are not on the chains. The
+chain order is in each grade's netlist.
 
-The ``eco148`` revision is the routed base database with timing ECO rounds
-applied, and ``eco152`` is ``eco148``'s routed database with three more. A
-round may resize cells, swap their threshold flavour, insert buffers and
-resize clock-tree buffers in place, and then routes incrementally. The RTL,
-macro placement, pins, power grid and outline are frozen, and the clock tree
-keeps its structure. Each round is proved equal to the frozen RTL and signed
-off again with the same limits. All three revisions therefore have the same
-outline, pins and supply pins and drop into the same slot, while the netlist,
-Liberty, SPEF, SDC and GDS differ.
+Grades and revisions
+--------------------
 
-===============================  =================  =====================  =====================
-figure                           base               ``eco148``             ``eco152``
-===============================  =================  =====================  =====================
-``clk`` period                   704.2 ps           675.7 ps               657.9 ps
-sign-off                         PASS (signoff-2)   PASS (release-1.0)     slack passes (eco152-r6)
-setup slack, SS (see below)      +22.8 ps           +2.2 ps                +0.02 ps
-hold slack, FF                   +8.2 ps            +4.9 ps                +3.0 ps
-``clk`` mean arrival, SS         249.8 ps           249.8 ps               250.2 ps
-``clk`` mean arrival, TT         183.6 ps           183.6 ps               183.8 ps
-``clk`` mean arrival, FF         147.0 ps           147.0 ps               147.2 ps
-``clk`` spread, SS               241.8 to 257.6 ps  241.8 to 257.6 ps      241.4 to 267.6 ps
-port skew ``clk``, SS/TT/FF      8.0/7.4/9.4 ps     8.0/7.4/9.4 ps         17.4/11.7/9.9 ps
-clock-pin slew, TT               37.5 ps            37.5 ps                50.5 ps
-SLVT share of standard cells     25.8% (checks-1)   25.9% (release-1.0)    26.6% (eco152-6)
-instances changed by the ECO     none               133 of 97,692 (0.14%)  1,197 of 97,692 (1.23%)
-===============================  =================  =====================  =====================
+``eco148`` is the routed base database with one timing ECO round applied,
+and ``eco152`` is ``eco148``'s routed database with four more (rounds 1 to 3
+and 6). A timing round may resize cells, swap their threshold flavour, insert
+buffers and resize clock-tree buffers in place, and then routes
+incrementally. The RTL, macro placement, pins, power grid and outline are
+frozen, and the clock tree keeps its structure. Each timing round is proved
+equal to revision A's RTL.
 
-The setup row is timed with ``scan_en`` held low (constraints-1 for the base
-and ``eco148``, eco152-r6 for ``eco152``); with it free, as in the sign-off
-runs named above, the base read +15.0 ps. The ``eco152`` row of instances
-counts every change from the base, eco148's included.
+Revision B is then laid last on each grade as a functional round. Synthesis
+maps the new logic alone as a patch of 401 cells with 58 flops, which are
+placed in free sites beside the logic they connect to. Each new flop goes on
+an existing leaf net of its unit's clock branch and into a scan chain. Two
+repair rounds at the grade's period follow, one that buffers the count's long
+nets from the output buffer to the register block and one of sizes and
+flavours. The round moves no placed cell, apart from a few that legalization
+shifted after a resize. Each grade's final netlist is proved equal to revision
+B's RTL with ``scan_en`` held at 0, and signoff-4 signed it off with the same
+limits. All three grades therefore have the same outline, pins and supply pins
+and drop into the same slot, while the netlist, Liberty, SPEF, SDC and GDS
+differ.
 
-The chip chooses a revision by the ``clk`` frequency that it runs: the base
-up to 1.42 GHz, ``eco148`` up to 1.48 GHz for the 8K120 profile, and
-``eco152`` up to 1.52 GHz. A faster revision draws more power, since it does
-the same work in less time (243.9 mW in ``eco152`` against 230.3 mW in the
-base), and it keeps less margin: ``eco148`` and ``eco152`` have under 3 ps of setup slack at
-SS and 3 to 5 ps of hold at FF, against 22.8 and 8.2 ps in the base. So the chip
-should take the slowest revision that meets its clock. Each revision is
-signed off at its own period only. All views must come from the chosen
-revision, and the chip's constraints at the block's boundary must use its
+===============================  =================  =================  =================
+figure                           base               ``eco148``         ``eco152``
+===============================  =================  =================  =================
+``clk`` period                   704.2 ps           675.7 ps           657.9 ps
+sign-off                         PASS (signoff-4)   PASS (signoff-4)   PASS (signoff-4)
+setup slack, SS                  +12.2 ps           +4.8 ps            +4.3 ps
+hold slack, FF                   +4.8 ps            +4.7 ps            +3.0 ps
+``clk`` mean arrival, SS         250.0 ps           250.0 ps           250.4 ps
+``clk`` mean arrival, TT         183.7 ps           183.7 ps           184.0 ps
+``clk`` mean arrival, FF         147.1 ps           147.2 ps           147.3 ps
+``clk`` spread, SS               242.3 to 260.4 ps  242.4 to 260.3 ps  241.5 to 267.7 ps
+port skew ``clk``, SS/TT/FF      6.2/5.7/6.2 ps     6.1/5.7/6.2 ps     7.3/5.4/6.2 ps
+clock-pin slew, TT               37.5 ps            37.5 ps            50.6 ps
+SLVT share (own)                 25.9%              26.1%              26.8%
+instances changed from the base  433 (0.44%)        738 (0.76%)        1,767 (1.81%)
+===============================  =================  =================  =================
+
+The slack rows are functional mode. In shift mode the worst setup at SS is
++31.7, +27.9 and +26.7 ps, on revision B's crossing from the register
+bridge into REINTERP, which is bound by one core period. The last row counts
+every cell added, resized, swapped or moved from the signed-off base over all
+rounds of the grade, timing and functional, against the base's 97,692
+standard cells. The specification allows 3%.
+
+The chip chooses a grade by the ``clk`` frequency that it runs: the base up to
+1.42 GHz, ``eco148`` up to 1.48 GHz for the 8K120 profile, and ``eco152`` up
+to 1.52 GHz. A faster grade draws more power, since it does the same work in
+less time (244.0 mW in ``eco152`` against 230.3 mW in the base), and it keeps
+less margin. The base has +12.2 ps of setup slack at SS and +4.8 ps of hold
+at FF, ``eco148`` +4.8 and +4.7 ps, and ``eco152`` +4.3 and +3.0 ps. So the
+chip should take the slowest grade that meets its clock. Each grade is signed
+off at its own period only. All views must come from the chosen grade of
+revision B, and the chip's constraints at the block's boundary must use its
 period, because the port budgets are shares of that period. Since the
 outline, the pins and the supply pins are the same, the choice can be made
 late without touching the floorplan or the chip's power grid.
 
-``eco152`` reaches 1.52 GHz with a setup margin of 0.02 ps at SS on one
-register path, under constraints that hold ``scan_en`` low in functional
-use. Its rounds before round 6 were made while functional timing still gave
-``scan_en`` a ``clk`` input budget, and that budget, not a register path, had
-kept it at 1.50 GHz in release 1.1. A chip whose test clocking needs
+Revision B moved these margins. The base had +22.8 ps of setup and +8.2 ps of
+hold in release 1.2, and its worst setup path is now REINTERP's count from
+the output buffer to the register block. ``eco148`` had +2.2 ps and
+``eco152`` 0.02 ps, and both gained because the last repair round worked to
+a margin of 6 ps and so also took in their existing register paths under
+6 ps. ``eco152`` now keeps +4.3 ps at SS, on a path from the register bridge
+into REINTERP, under constraints that hold ``scan_en`` low in functional use.
+Its timing rounds before round 6 were made while functional timing still gave
+``scan_en`` a ``clk`` input budget, and that budget, not a register path,
+had kept it at 1.50 GHz in release 1.1. A chip whose test clocking needs
 ``scan_en`` to switch within a core cycle (an at-speed capture, which the
-specification does not have) can't use these constraints and would need a new
-layout.
+specification does not have) can't use these constraints and would need a
+new layout.
 
 The ``fakeregfile_64x64`` register files have a typical view only, so every
-timing figure in either revision's Liberty view that passes through a register
+timing figure in any grade's Liberty view that passes through a register
 file is an estimate.

@@ -41,7 +41,10 @@ output buffer   15     7       ``u_outbuf.written_q[11]``
 output stage    11     12      ``u_output.motion_valid_q``
 ==============  =====  ======  ====================================
 
-The three change lists differ only in the cells' places. ``eco/apply.tcl``
+Each SDFHx1 inverts, so chains 7 and 12, which gained an odd number of
+flops, now invert where they did not, and chain 10 keeps its polarity. The
+chain map of each grade says so, and the scan shift check reads it. The
+three change lists differ only in the cells' places. ``eco/apply.tcl``
 placed the 401 new cells in free sites, moved no placed cell, routed 511
 nets again and reported no router violation on each grade.
 
