@@ -48,8 +48,9 @@ three change lists differ only in the cells' places. ``eco/apply.tcl``
 placed the 401 new cells in free sites, moved no placed cell, routed 511
 nets again and reported no router violation on each grade.
 
-Every late endpoint was then on the count's path from the output buffer,
-at the east of the macro row, to the register block at the west edge.
+Every late endpoint was then a bit of the register block's counter, in the
+north-west corner, on the count's path from the output buffer at the middle
+of the south edge, about 210 um away (along x and y).
 
 Round 2: buffers and sizing
 ---------------------------
@@ -60,7 +61,8 @@ new net whose loads lie far from its driver (10 nets, 25 buffers in the
 base and ``eco148``, 26 in ``eco152``), then repaired setup at a margin of
 2 ps with sizing and flavour swaps. It read the count's paths at +2 ps or
 better. Sign-off read them 16 to 31 ps worse once the new nets were
-routed.
+routed, and in ``eco152`` the write select from the register bridge's
+request synchronizer into the counter joined them.
 
 Round 3: flavours and sizes
 ---------------------------
