@@ -176,8 +176,10 @@ requires; a second attempt from reset ran out of its 20 minutes. The
 testbench on the final netlists (sign-off's gatesim) reads REINTERP values
 that revision A never returns.
 
-Not checked here: the shift-mode record of ``scan_en`` on revision B and the
-release bars, which the release run makes. The functional round's repair
+``make scan-en-slack`` on signoff-4's parasitics (run scan-en-2) gives
+``scan_en`` at least +5,271.7 ps of shift-mode setup and +9.3 ps of hold at
+FF on every grade; its bad case under the functional constraints fails as
+expected. Not checked here: the release bars, which the release run sets. The functional round's repair
 used cells that the flow keeps out of synthesis and placement (one HB1xp67
 hold buffer in ``eco152``, xp-sized cells from swaps), as ``eco152``'s round
 6 did; sign-off has no rule against them.
