@@ -56,6 +56,9 @@ fn-eco152-2     59d1c6d     rev. B round 2   -28.7       -167.1      +3.0   -   
 signoff-4       59d1c6d     base (PASS)      +12.2       0           +4.8   -         0      14,279
 signoff-4       59d1c6d     eco148 (PASS)    +4.8        0           +4.7   -         0      14,281
 signoff-4       59d1c6d     eco152 (PASS)    +4.3        0           +3.0   -         0      14,291
+signoff-4r      d08974f     base, release    +12.2       0           +4.8   -         0      14,279
+signoff-4r      d08974f     eco148, release  +4.8        0           +4.7   -         0      14,281
+signoff-4r      d08974f     eco152, release  +4.3        0           +3.0   -         0      14,291
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -129,7 +132,8 @@ The fn-*grade*-*round* rows are ``signoff run --only slack`` on each
 functional round at the grade's period, stopped once the functional mode's
 reports were written (a dash marks a hold figure not yet written). Round 3
 of each grade is the layout that signoff-4 signed off, with ``--record``
-(runs/signoff.csv).
+(runs/signoff.csv). signoff-4r passed the same build again with the
+release bars, from the working tree rather than a clean clone.
 
 Revision A's RTL was frozen at commit 3f0dd4c, and revision B's is frozen at
 commit a188d81. The outline joins the limits as a die

@@ -161,6 +161,20 @@ equivalence to revision B       EQUIVALENT           EQUIVALENT           EQUIVA
 scan shift, 16 chains (own)     16 passed            16 passed            16 passed
 ==============================  ===================  ===================  ===================
 
+The same layouts were then signed off again with the release bars (run
+signoff-4r, ``signoff run ... --release``, base and ``eco152`` side by side
+at ``-j 6``, then ``eco148`` alone at ``-j 8``), which also compared the
+figures with the record that signoff-4 wrote::
+
+    SIGNOFF PASS bdof: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bdof_eco148: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bdof_eco152: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 42, 40 and 47 minutes. Memory in use on the machine, sampled
+every 15 s, peaked at 40.0 GB of 47 GB while the two ran side by side,
+early in both runs. These runs are not a release: they judged the working
+build, not one ``make signoff`` from a clean clone.
+
 Skew, SLVT and scan shift are the project's own checks
 (``checks-functional-<grade>``); the slew at TT is sign-off's, whose limit
 of 60 ps applies there, and those at SS and FF come from the own clock

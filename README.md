@@ -51,7 +51,8 @@ nets; clock-tree buffers stay black.
 Revision B is signed off on all three grades: `signoff run` on
 `signoff/bdof.toml`, `signoff/bdof_eco148.toml` and `signoff/bdof_eco152.toml`
 ended with SIGNOFF PASS for the base, eco148 and eco152 (run signoff-4, on
-the layouts and bench of commit 59d1c6d, without the release bars). The
+the layouts and bench of commit 59d1c6d, without the release bars), and
+again with the release bars on the same build (run signoff-4r). The
 figures below come from that run unless a cell names another run; runs are
 listed in [runs/README.rst](runs/README.rst). Each grade's layout is release
 1.2's, rebuilt bit for bit from revision A, with the functional round laid
@@ -63,7 +64,7 @@ Timing is at the slow corner (SS, 0.63 V, 100 C), with hold also at FF.
 |---|---|---|---|---|
 | core clock | 704.2 ps base, 675.7 ps final | setup +12.2 ps at SS, +125.4 ps at TT, +161.6 ps at FF | setup +4.8 ps at SS, +110.7 ps at TT, +147.0 ps at FF | 657.9 ps: setup +4.3 ps at SS, +102.1 ps at TT, +138.1 ps at FF |
 | hold | no negative slack | +21.4 ps at SS, +4.8 ps at FF | +20.1 ps at SS, +4.7 ps at FF | +12.7 ps at SS, +3.0 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS at 657.9 ps, 29 checks passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the release bars (signoff-4r) | SIGNOFF PASS, 29 checks passed; 30 with the release bars (signoff-4r) | SIGNOFF PASS at 657.9 ps, 29 checks passed; 30 with the release bars (signoff-4r) |
 | register clock | 100 MHz, asynchronous | met | met | met |
 | uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass | the same checks pass | the same checks pass |
 | modes | functional and scan shift at 100 MHz | functional holds `scan_en` and `test_mode` low; shift times `scan_en` against both clocks; both modes at every corner; shift setup +31.7 ps at SS | the same; shift setup +27.9 ps at SS | the same; shift setup +26.7 ps at SS |
@@ -214,7 +215,7 @@ as its bad case requires.
 ## What is closed and what is open
 
 Open: release 1.3. Revision B is signed off on each grade in separate runs
-(signoff-4), but the release run, one uninterrupted `make signoff
+(signoff-4, and signoff-4r with the release bars), but the release run, one uninterrupted `make signoff
 SIGNOFF_ARGS=--release` from a clean clone that rebuilds revision A's
 layouts, lays the functional rounds, signs off the three grades and remakes
 every own check and hand-off view, has not been made. The figures that the
