@@ -173,18 +173,19 @@ ci:
 	bash scripts/ci.sh
 
 # The whole sign-off of the three grades: revision A's layouts to GDS and their digests, the functional round on
-# each, then one after the other the sign-off command on each, the shift-mode slack of scan_en, the project's
-# own checks and the hand-off views. The sign-off runs
-# go one at a time: side by side, four of them and the own checks needed more than the machine's 47 GB, and
-# two were killed. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the release
-# bars. Each sign-off run checks with SIGNOFF_JOBS processes, which changes only how long it takes.
+# each, then the sign-off command on each, the shift-mode slack of scan_en, the project's own checks and the
+# hand-off views. The base's and eco152's sign-off runs go side by side with six processes each, which peaked
+# at 40 GB in use, and eco148's follows alone: four runs beside the own checks needed more than the machine's
+# 47 GB, and two were killed. Every part runs even when an earlier one fails. SIGNOFF_ARGS=--release sets the
+# release bars. SIGNOFF_JOBS changes only how long a run takes.
 .PHONY: signoff signoff-base signoff-eco148 signoff-eco152 own-checks
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 signoff:
 	built=0; signed=0; \
 	$(MAKE) -k final eco148 eco152 check-revision-a functional || built=$$?; \
-	$(MAKE) -k signoff-base signoff-eco148 signoff-eco152 scan-en-slack own-checks handoff || signed=$$?; \
+	$(MAKE) -k -j 2 signoff-base signoff-eco152 || signed=$$?; \
+	$(MAKE) -k signoff-eco148 scan-en-slack own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
 signoff-base: functional-base

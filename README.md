@@ -323,13 +323,14 @@ hand-off views, which take hours together.
 
 `make signoff` rebuilds revision A's three layouts from a clean checkout to
 GDS, compares their DEF digests with release 1.2's, lays the functional round
-on each grade, then runs one after the other `signoff run` on
-`signoff/bdof.toml`, `signoff/bdof_eco148.toml` and
-`signoff/bdof_eco152.toml`, the shift-mode slack record of `scan_en` (`make
+on each grade, then runs `signoff run` on `signoff/bdof.toml` and
+`signoff/bdof_eco152.toml` side by side and on `signoff/bdof_eco148.toml`
+after them, the shift-mode slack record of `scan_en` (`make
 scan-en-slack`), every own check of the three grades, and the hand-off views
 with their timing against sign-off; `SIGNOFF_ARGS=--release` sets the
-release bars. Side by side, four sign-off runs need more than this machine's
-47 GB, so the runs go one at a time. Release 1.2's run of revision A, from a
+release bars. Two sign-off runs side by side, at six processes each, peaked
+at 40.0 GB in use (signoff-4r); four beside the own checks needed more than
+this machine's 47 GB. Release 1.2's run of revision A, from a
 clean clone of commit a2ec13d with the release bars and nothing else on the
 machine (15 cores), took 15,377 s (4 h 16 min), most of each sign-off run in
 shift mode's single-threaded timing audit, with a peak of 22.3 GB in use
