@@ -5,6 +5,8 @@ LAYPNR ?= $(shell command -v laypnr)
 
 # Synthesis: the script takes the output folder, then the RTL files.
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
+# The functional round's patch: the script takes the output folder, the period in ps, then the RTL files.
+PATCH_SYNTH_COMMAND = $(GATESYN) tools/synth_patch.tcl
 
 # Place and route: OpenROAD-flow-scripts runs every step on laypnr, and so do the flow's own scripts.
 export OPENROAD_EXE = $(LAYPNR)

@@ -10,7 +10,7 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asa
                $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-INPUTS_equiv = $(EQUIV_NETLIST) $(REVISION_A_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
+INPUTS_equiv = $(EQUIV_NETLIST) $(REVISION_A_FILES) tools/equiv.mk tools/equiv.yaml tools/strip_port.py
 
 .PHONY: equiv equiv-eco148 equiv-eco152
 equiv: $(BUILD)/equiv.txt
@@ -27,7 +27,7 @@ $(GATESYN) ref --top bdof --ignore-assertions $(addprefix --lib ,$(EQUIV_LIBS)) 
   --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(or $(3),$(REVISION_A_FILES)) > $(1)/ref.log 2>&1
 python3 tools/strip_port.py scan_out < $(2) > $(1)/in/net.v
 cp -r $(or $(4),$(SYNTH_DIR))/stages $(1)/in/stages
-sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(1)/job.yaml
+sed -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/equiv.yaml > $(1)/job.yaml
 status=0; cd $(1) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
   tail -n 5 equiv.log; echo "eqcheck exit $$status"; test $$status -eq 0
 endef
@@ -39,16 +39,16 @@ $(BUILD)/equiv.txt: $(STAMPS)/equiv.sum
 
 # The last ECO round's netlist of each revision against the frozen RTL, with the same job
 EQUIV_ECO_DIR = $(shell readlink -m $(ECO_BUILD))/equiv
-$(ECO_BUILD)/equiv.txt: $(ECO_BUILD)/final.def $(REVISION_A_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
+$(ECO_BUILD)/equiv.txt: $(ECO_BUILD)/final.def $(REVISION_A_FILES) tools/equiv.mk tools/equiv.yaml tools/strip_port.py
 	$(call equiv_run,$(EQUIV_ECO_DIR),$(ECO_RESULTS)/6_final.v)
 	tail -n 5 $(EQUIV_ECO_DIR)/equiv.log > $@
 
 EQUIV_ECO152_DIR = $(shell readlink -m $(ECO152_BUILD))/equiv
-$(ECO152_BUILD)/equiv.txt: $(ECO152_BUILD)/final.def $(REVISION_A_FILES) tools/eqcheck.mk tools/eqcheck.yaml tools/strip_port.py
+$(ECO152_BUILD)/equiv.txt: $(ECO152_BUILD)/final.def $(REVISION_A_FILES) tools/equiv.mk tools/equiv.yaml tools/strip_port.py
 	$(call equiv_run,$(EQUIV_ECO152_DIR),$(ECO152_RESULTS)/6_final.v)
 	tail -n 5 $(EQUIV_ECO152_DIR)/equiv.log > $@
 
 # Each eco152 round's netlist, for the round records
-$(ECO152_BUILD)/equiv_round%.txt: $(ECO152_BUILD)/round%.v $(REVISION_A_FILES) tools/eqcheck.mk tools/eqcheck.yaml
+$(ECO152_BUILD)/equiv_round%.txt: $(ECO152_BUILD)/round%.v $(REVISION_A_FILES) tools/equiv.mk tools/equiv.yaml
 	$(call equiv_run,$(EQUIV_ECO152_DIR)_round$*,$<)
 	tail -n 5 $(EQUIV_ECO152_DIR)_round$*/equiv.log > $@
