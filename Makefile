@@ -183,18 +183,18 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 signoff:
 	built=0; signed=0; \
-	$(MAKE) -k final eco148 eco152 check-revision-a functional || built=$$?; \
+	$(MAKE) -k final eco148 eco152 check-revision-a functional functional-synth || built=$$?; \
 	$(MAKE) -k -j 2 signoff-base signoff-eco152 || signed=$$?; \
 	$(MAKE) -k signoff-eco148 scan-en-slack own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
-signoff-base: functional-base
+signoff-base: functional-base functional-synth
 	signoff run signoff/bdof.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof $(SIGNOFF_ARGS)
 
-signoff-eco148: functional-eco148
+signoff-eco148: functional-eco148 functional-synth
 	signoff run signoff/bdof_eco148.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
 
-signoff-eco152: functional-eco152
+signoff-eco152: functional-eco152 functional-synth
 	signoff run signoff/bdof_eco152.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
 
 # Shift-mode slack of the paths from scan_en, setup and hold at every corner of each revision, timed with the
@@ -250,7 +250,7 @@ include images.mk
 include handoff.mk
 
 # Equivalence of the last netlist against the RTL
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # Testbench runs, the four-state reset check and the layout checks
 include tools/sim.mk

@@ -45,7 +45,7 @@ functional: $(addprefix functional-,$(FUNCTIONAL_GRADES))
 # Patch netlist
 $(FUNCTIONAL_PATCH): eco/reinterp_patch.sv tools/synth_patch.tcl
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth_patch.tcl $(@D) $(FUNCTIONAL_PATCH_PERIOD_PS) eco/reinterp_patch.sv > $(@D)/synth.log 2>&1 \
+	$(PATCH_SYNTH_COMMAND) $(@D) $(FUNCTIONAL_PATCH_PERIOD_PS) eco/reinterp_patch.sv > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # Revision B synthesized as revision A was, for sign-off's netlist checks and the equivalence hints
@@ -56,6 +56,10 @@ $(FUNCTIONAL_SYNTH)/bdof.v: $(RTL_FILES) tools/synth.tcl tools/flow.mk constrain
 	mkdir -p $(@D)
 	$(SYNTH_COMMAND) $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
 	tail -n 4 $(@D)/synth.log
+
+# Sign-off's netlist checks (size, equiv, gatesim, record) read it
+.PHONY: functional-synth
+functional-synth: $(FUNCTIONAL_SYNTH)/bdof.v
 
 # Patch change list of each grade, written from its routed layout and the base's scan chains. The committed
 # list is the one laid, and the one written again must equal it.
@@ -119,7 +123,7 @@ $(FUNCTIONAL_BUILD)/%.def $(FUNCTIONAL_BUILD)/%.v &: $(FUNCTIONAL_BUILD)/%.odb e
 	  || { tail -n 20 $(FUNCTIONAL_BUILD)/$*_views.log; exit 1; }
 
 # Equivalence of a round's netlist against revision B's RTL
-$(FUNCTIONAL_BUILD)/%_equiv.txt: $(FUNCTIONAL_BUILD)/%.v $(FUNCTIONAL_SYNTH)/bdof.v tools/eqcheck.mk tools/eqcheck.yaml \
+$(FUNCTIONAL_BUILD)/%_equiv.txt: $(FUNCTIONAL_BUILD)/%.v $(FUNCTIONAL_SYNTH)/bdof.v tools/equiv.mk tools/equiv.yaml \
                                   tools/strip_port.py
 	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*_equiv,$<,$(RTL_FILES),$(FUNCTIONAL_SYNTH))
 	tail -n 5 $(FUNCTIONAL_BUILD)/$*_equiv/equiv.log > $@
@@ -167,7 +171,7 @@ $(addprefix checks-functional-,$(FUNCTIONAL_GRADES)): checks-functional-%: check
 
 $(addprefix equiv-functional-,$(FUNCTIONAL_GRADES)): equiv-functional-%: $(FUNCTIONAL_BUILD)/%/equiv.txt
 
-$(FUNCTIONAL_BUILD)/%/equiv.txt: $(FUNCTIONAL_BUILD)/%/final.def $(FUNCTIONAL_SYNTH)/bdof.v tools/eqcheck.mk tools/eqcheck.yaml \
+$(FUNCTIONAL_BUILD)/%/equiv.txt: $(FUNCTIONAL_BUILD)/%/final.def $(FUNCTIONAL_SYNTH)/bdof.v tools/equiv.mk tools/equiv.yaml \
                                  tools/strip_port.py
 	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*/equiv,$(call functional_results,$*)/6_final.v,$(RTL_FILES),$(FUNCTIONAL_SYNTH))
 	tail -n 5 $(FUNCTIONAL_BUILD)/$*/equiv/equiv.log > $@

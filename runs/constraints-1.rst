@@ -102,7 +102,7 @@ Run scan-en-1
 -------------
 
 ``make scan-en-slack`` with the parasitics of constraints-1 (base, eco148)
-and eco152-r6 (eco152), timed in laypnr on each flow database (figures in
+and eco152-r6 (eco152), timed in the router's timing engine on each flow database (figures in
 the README), on commit 1726b92; with the second form of the bounds it gave
 the same figures. The bad case, the same script under the functional
 constraints, failed as expected: ``no timed path starts at scan_en``.
@@ -134,13 +134,13 @@ bdof_func.sdc       853 kB        eb4b1796bd81...
 bdof_shift.sdc      1.9 MB        3d0f752a5384...
 ==================  ============  =================
 
-The view sessions, timed without a board driver on laypnr's own extraction
+The view sessions, timed without a board driver on the router's own extraction
 (the SPEF of the views), read the worst hold at ``pt_in_data`` as -4.2 ps at
 SS, -1.9 ps at TT and -2.3 ps at FF in eco152, and -2.8, -1.0 and -1.1 ps in
 the base and eco148, as in release 1.1. They also read the worst setup at SS
 as +15.4 ps in the base, -4.7 ps in eco148 and -9.5 ps in eco152, on register
 paths in the correlation array (in eco152 ``grad_a_q[1][8]`` into
-``prod_ab_q[1][15]``), where sign-off's own extraction passes them. laypnr's
+``prod_ab_q[1][15]``), where sign-off's own extraction passes them. The router's
 extraction reads some of these paths more pessimistically than sign-off's
 (tools/README.rst); eco148's -4.7 ps was the same in release 1.1's views.
 
