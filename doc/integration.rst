@@ -31,8 +31,12 @@ layouts (runs/handoff-3.rst). Figures marked as our own come from the
 project's checks of the functional round (checks-functional), which include
 a clock report and a scan shift simulation of each grade. Release 1.2
 (runs/release-1.2.rst) delivered revision A on the same grades, and its
-figures appear here only where they explain a change. A release run of
-revision B from a clean checkout has not been made yet.
+figures appear here only where they explain a change. Release 1.3
+(runs/release-1.3.rst), one ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of commit 286fd45, signed off the three grades again with the
+release bars; every sign-off figure came out equal to signoff-4's, and every
+hand-off view but the GDS, whose headers carry the date, equal to
+handoff-4's.
 
 Pins
 ----

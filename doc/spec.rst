@@ -680,4 +680,6 @@ SLVT cap of 32% and the clock-tree rule (only new sinks on existing leaves
 and resized buffers) hold as for the timing rounds. Each grade's final
 netlist is proved equal to revision B's RTL with ``scan_en`` held at 0, and
 the same proof against revision A's RTL must fail. The rounds and their
-slack are recorded in runs/functional-1.rst.
+slack are recorded in runs/functional-1.rst. Release 1.3 delivers revision B on the
+three grades, signed off in one run from a clean clone
+(runs/release-1.3.rst).

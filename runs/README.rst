@@ -59,6 +59,11 @@ signoff-4       59d1c6d     eco152 (PASS)    +4.3        0           +3.0   -   
 signoff-4r      d08974f     base, release    +12.2       0           +4.8   -         0      14,279
 signoff-4r      d08974f     eco148, release  +4.8        0           +4.7   -         0      14,281
 signoff-4r      d08974f     eco152, release  +4.3        0           +3.0   -         0      14,291
+release-1.3a    0e54744     base (FAIL)      +12.2       0           +4.8   -         0      14,279
+release-1.3a    0e54744     eco152 (FAIL)    +4.3        0           +3.0   -         0      14,291
+release-1.3     286fd45     base (PASS)      +12.2       0           +4.8   -         0      14,279
+release-1.3     286fd45     eco148 (PASS)    +4.8        0           +4.7   -         0      14,281
+release-1.3     286fd45     eco152 (PASS)    +4.3        0           +3.0   -         0      14,291
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -107,6 +112,10 @@ Records:
 * handoff-3.rst: the hand-off parasitics extracted as sign-off extracts
   them, the views' timing against sign-off on release 1.2's layouts
   (handoff-3) and on revision B's (handoff-4).
+* release-1.3.rst: the release run of revision B on the three grades from
+  a clean clone in one run, and the attempt before it (release-1.3a), whose
+  netlist checks failed because ``make signoff`` did not synthesize revision
+  B; it was stopped during eco148's sign-off.
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its

@@ -48,23 +48,26 @@ nets; clock-tree buffers stay black.
 
 ## Targets and results
 
-Revision B is signed off on all three grades: `signoff run` on
-`signoff/bdof.toml`, `signoff/bdof_eco148.toml` and `signoff/bdof_eco152.toml`
-ended with SIGNOFF PASS for the base, eco148 and eco152 (run signoff-4, on
-the layouts and bench of commit 59d1c6d, without the release bars), and
-again with the release bars on the same build (run signoff-4r). The
-figures below come from that run unless a cell names another run; runs are
-listed in [runs/README.rst](runs/README.rst). Each grade's layout is release
-1.2's, rebuilt bit for bit from revision A, with the functional round laid
-on it (runs/functional-1.rst). Release 1.3, one uninterrupted `make
-signoff SIGNOFF_ARGS=--release` from a clean clone, has not been run yet.
+Release 1.3 signs off revision B on all three grades: one uninterrupted
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit 286fd45
+rebuilt revision A's layouts with release 1.2's DEF digests, laid the
+functional round on each grade, and ended with SIGNOFF PASS, 29 checks
+passed with the release bars, for `signoff/bdof.toml`,
+`signoff/bdof_eco148.toml` and `signoff/bdof_eco152.toml`, with every own
+check and the hand-off views passing
+([runs/release-1.3.rst](runs/release-1.3.rst)). Its figures equal those of
+run signoff-4 (the layouts and bench of commit 59d1c6d), which the tables
+below name where a cell gives a run; runs are listed in
+[runs/README.rst](runs/README.rst). Each grade's layout is release 1.2's,
+rebuilt bit for bit from revision A, with the functional round laid on it
+(runs/functional-1.rst).
 Timing is at the slow corner (SS, 0.63 V, 100 C), with hold also at FF.
 
 | target | specification | base (1.42 GHz) | eco148 (1.48 GHz) | eco152 (1.52 GHz) |
 |---|---|---|---|---|
 | core clock | 704.2 ps base, 675.7 ps final | setup +12.2 ps at SS, +125.4 ps at TT, +161.6 ps at FF | setup +4.8 ps at SS, +110.7 ps at TT, +147.0 ps at FF | 657.9 ps: setup +4.3 ps at SS, +102.1 ps at TT, +138.1 ps at FF |
 | hold | no negative slack | +21.4 ps at SS, +4.8 ps at FF | +20.1 ps at SS, +4.7 ps at FF | +12.7 ps at SS, +3.0 ps at FF |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the release bars (signoff-4r) | SIGNOFF PASS, 29 checks passed; 30 with the release bars (signoff-4r) | SIGNOFF PASS at 657.9 ps, 29 checks passed; 30 with the release bars (signoff-4r) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed (release-1.3; the lock check passed in the working checkout) | SIGNOFF PASS with the release bars, 29 checks passed (release-1.3) | SIGNOFF PASS at 657.9 ps with the release bars, 29 checks passed (release-1.3) |
 | register clock | 100 MHz, asynchronous | met | met | met |
 | uncertainty, OCV, port budgets, drivers, loads | 3% setup, 8 ps hold, 5% OCV, 40/45/50% budgets | sign-off's sdc, constrained and exceptions checks pass | the same checks pass | the same checks pass |
 | modes | functional and scan shift at 100 MHz | functional holds `scan_en` and `test_mode` low; shift times `scan_en` against both clocks; both modes at every corner; shift setup +31.7 ps at SS | the same; shift setup +27.9 ps at SS | the same; shift setup +26.7 ps at SS |
@@ -214,13 +217,9 @@ as its bad case requires.
 
 ## What is closed and what is open
 
-Open: release 1.3. Revision B is signed off on each grade in separate runs
-(signoff-4, and signoff-4r with the release bars), but the release run, one uninterrupted `make signoff
-SIGNOFF_ARGS=--release` from a clean clone that rebuilds revision A's
-layouts, lays the functional rounds, signs off the three grades and remakes
-every own check and hand-off view, has not been made. The figures that the
-README and the integration notes mark as release 1.2's are revision A's.
-There is no tb/pending row and no signoff/pending.
+Open: nothing. There is no tb/pending row and no signoff/pending. The
+figures that the README and the integration notes mark as release 1.2's are
+revision A's.
 
 Closed: the specification (doc/), with REINTERP in the interface and the
 plan's revision B; the reference model and the testbench, whose twelve runs
@@ -236,7 +235,9 @@ four kept eco152 rounds, proved against revision A; the functional round on
 all three grades, each EQUIVALENT to revision B and signed off
 (signoff-4); the project's own layout, ECO and functional-round checks; the
 hand-off views with parasitics extracted as sign-off extracts them, timed
-against sign-off within 1 ps (runs/handoff-3.rst).
+against sign-off within 1 ps (runs/handoff-3.rst); release 1.3, the whole
+sign-off of revision B from a clean clone with the release bars
+(runs/release-1.3.rst).
 
 Weaknesses, each within its target:
 
@@ -328,14 +329,14 @@ on each grade, then runs `signoff run` on `signoff/bdof.toml` and
 after them, the shift-mode slack record of `scan_en` (`make
 scan-en-slack`), every own check of the three grades, and the hand-off views
 with their timing against sign-off; `SIGNOFF_ARGS=--release` sets the
-release bars. Two sign-off runs side by side, at six processes each, peaked
-at 40.0 GB in use (signoff-4r); four beside the own checks needed more than
-this machine's 47 GB. Release 1.2's run of revision A, from a
-clean clone of commit a2ec13d with the release bars and nothing else on the
-machine (15 cores), took 15,377 s (4 h 16 min), most of each sign-off run in
-shift mode's single-threaded timing audit, with a peak of 22.3 GB in use
-(runs/release-1.2.rst). Revision B's sign-off runs (signoff-4) took 53 to
-67 minutes each, two of them side by side.
+release bars. Release 1.3's run, from a clean clone of commit 286fd45 with
+nothing else on the machine (15 cores, 47 GB), took 6,608 s (1 h 50 min),
+44 minutes of it for the base's and eco152's sign-off runs side by side and
+36 for eco148's, with a peak of 38.4 GB in use
+([runs/release-1.3.rst](runs/release-1.3.rst)); four sign-off runs beside
+the own checks needed more than the machine's 47 GB. Release 1.2's run of
+revision A, with the three sign-off runs one after the other, took 15,377 s
+(runs/release-1.2.rst).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys,
