@@ -314,10 +314,9 @@ revision B's layouts, proves each grade equal to revision B, runs the
 functional round's checks (footprint, clock tree, scan shift at the new chain
 lengths, SLVT, utilization, skew), shows each own check failing on its bad
 case, and ends with a line of passed and failed steps. A dry run from a
-clean clone of commit 254bb33, with an empty home folder, passed all 32
-steps in 2,295 s (38 minutes); for about ten of those minutes the
-shift-mode record of `scan_en` ran beside it at low priority. Sign-off's
-layout and slack checks on revision B's base, eco148 and eco152 took 6, 6
+clean clone of commit 286fd45, with an empty home folder and nothing else
+on the machine, passed all 32 steps in 2,127 s (35 minutes). Sign-off's
+layout and slack checks on revision B's base, eco148 and eco152 took 5, 5
 and 5 minutes of it, and the functional rounds 3. CI leaves
 out the whole sign-off runs, the shift-mode slack record of `scan_en` and the
 hand-off views, which take hours together.
