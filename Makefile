@@ -161,12 +161,15 @@ check-floorplan-bad:
 early: $(BUILD)/place.def
 	signoff run signoff/bdof.toml --early $(BUILD)/place.def --out build/signoff/early
 
-# Every documentation page parses, and the same check fails on a broken page
+# Every documentation page parses and its links and named files exist, and the same check fails on a broken
+# page and on a README with a missing link target
 docs:
 	/usr/bin/python3 scripts/check_docs.py
 
 docs-bad:
 	! /usr/bin/python3 scripts/check_docs.py tests/cases/broken_page.rst
+	bash scripts/expect_failure.sh build/docs/broken_link.log 'link to a missing file: \.\./\.\./runs/release-9\.9\.rst' \
+	  /usr/bin/python3 scripts/check_docs.py tests/cases/broken_link.md
 
 # The checks that CI runs on every landing
 ci:
