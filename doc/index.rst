@@ -12,5 +12,6 @@ video decoder, a flat ASAP7 block that refines the motion of bi-predicted
    function
    interface
    microarchitecture
+   rounds
    integration
    design_review

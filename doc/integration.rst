@@ -212,9 +212,26 @@ With ``scan_en`` held low, the scan row times only the chains' inputs and
 outputs at the core clock's budget (chain 15 at ``csr_clk``'s). In shift mode
 ``scan_en``'s paths keep over 5.2 ns of setup at every corner in each grade,
 and at least 9.3 ps of hold at FF, into the register bridge's scan flops
-(signoff-4's shift-mode reports). Our own record of those paths
-(``make scan-en-slack``, run scan-en-2 on signoff-4's parasitics) gives at
-least +5,271.7 ps of setup and +9.3 ps of hold at FF on every grade.
+(signoff-4's shift-mode reports). Our own record of those paths,
+``make scan-en-slack``, times the paths from ``scan_en`` in shift mode at
+every corner of each grade, with the parasitics that the grade's sign-off run
+extracted. On revision B (run scan-en-2, on the parasitics of signoff-4;
+release-1.3 gave the same figures to the tenth) it gives:
+
+======  =================================  =====================================  =======================
+grade   setup, worst, SS / TT / FF         setup across the clocks, SS / TT / FF  hold, SS / TT / FF
+======  =================================  =====================================  =======================
+base    +5,285.9 / +5,423.2 / +5,472.9 ps  +5,551.4 / +5,691.8 / +5,755.4 ps      +18.7 / +14.9 / +9.3 ps
+eco148  +5,281.8 / +5,418.0 / +5,472.7 ps  +5,546.8 / +5,688.4 / +5,759.3 ps      +18.8 / +14.9 / +9.4 ps
+eco152  +5,271.7 / +5,411.3 / +5,473.0 ps  +5,534.4 / +5,680.5 / +5,755.6 ps      +19.3 / +14.9 / +9.7 ps
+======  =================================  =====================================  =======================
+
+The worst setup at SS and TT is ``scan_en`` into the register block's scan
+flop ``scratch[15]``, whose scan enable net now also drives 11 of revision
+B's counter flops (revision A's worst was +5,321.0 ps into the correlation
+array's clock gate, release-1.2). The worst hold is ``scan_en`` into the
+register bridge's scan flop ``acc_wdata[25]`` on ``csr_clk``, as in revision
+A; sign-off's shift-mode hold at SS reads the same 18.7 ps in the base.
 
 Coefficient pass-through
 ------------------------
@@ -482,3 +499,97 @@ new layout.
 The ``fakeregfile_64x64`` register files have a typical view only, so every
 timing figure in any grade's Liberty view that passes through a register
 file is an estimate.
+
+Known limitations
+-----------------
+
+Each of these is within its target. Figures name their run; release-1.3
+gave every sign-off figure of signoff-4 again.
+
+* **Thin margins in the faster grades.** ``eco148`` and ``eco152`` keep
+  +4.8 ps and +4.3 ps of setup at SS, and +4.7 ps and +3.0 ps of hold at FF on
+  scan paths (release-1.3). The limits hold both to a setup uncertainty of
+  21.1 ps, over 3% of their periods.
+* **Shift mode's worst path is revision B's crossing.** The register bridge's
+  write flag and address into REINTERP, through the 32-bit adder of a write
+  that meets a completion and bound by one core period, keep
+  +31.7 ps at SS in the base, +27.9 ps in ``eco148`` and +26.7 ps in
+  ``eco152`` (release-1.3), where revision A kept +132 ps, +103 ps and +85 ps
+  (release-1.2).
+* **eco152's clock tree.** Twelve leaf buffers were resized for useful skew:
+  the clock-pin slew at TT rose from 37.5 ps to 50.6 ps (limit 60 ps), and the
+  registers' clock skew at SS is 31.5 ps against the own check's limit of
+  32.9 ps (release-1.3).
+* **SLVT share over the plan's figure for the base.** 25.9% (base), 26.1%
+  (``eco148``) and 26.8% (``eco152``) of standard cells are SLVT
+  (release-1.3), over the 24% that the plan set for the base; the cap of 32%
+  is met. The changes of ``eco148``'s and ``eco152``'s rounds that served only
+  ``scan_en``'s former functional paths (the register bridge's SLVT x4 scan
+  flops among them) were not taken back, and the functional round's third
+  repair swapped cells on existing paths under 6 ps as well.
+* **Cells of the xp and x1p sizes.** The flow's keep-out list names them, as
+  the platform's does, to ease routing congestion. The delivered layouts
+  hold 2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells of
+  these sizes, counted by cell name in the final DEFs whose digests
+  release-1.3 gives, with fill cells left out; that is about 2.5% of the
+  98,118 placed cells. Most were not placed by the rounds: revision A's base
+  layout already holds 2,414. The synthesized netlist has none; the flow's
+  timing repair at the floorplan, which resized 38,450 cells, left 5,958,
+  and later repairs brought them to 2,414 by the clock tree. That repair did
+  not keep to the list, and why was not examined. ``eco148``'s timing round added 12
+  net and ``eco152``'s rounds 11 more (2,426 and 2,437 in revision A's
+  layouts), and the functional round added 7, 14 and 23, among them one
+  HB1xp67 hold buffer in ``eco152``. What shows them acceptable on these
+  layouts: on every grade the router reported no violation, and sign-off's
+  routing check found 0 rule violations, 0 shorts and 0 open nets, its LVS
+  found 0 shorts and 0 open nets, and its DRC 0
+  violations (release-1.3). Sign-off's DRC deck runs on 63 of the die's 312
+  windows, so not every one of these cells was checked against the design
+  rules, and the LVS traces metal to the cells' pins without extracting
+  devices. Sign-off has no rule against the sizes themselves.
+* **The revision A bad case ends undecided.** The equivalence of the base's
+  final netlist against revision A's RTL, the functional round's bad case,
+  ends INCONCLUSIVE (exit 2) rather than with a trace (release-1.3): the two
+  netlists differ only after a write to 0x07 or a counted block has crossed
+  the register bridge, deeper than the search reaches. The testbench on the
+  final netlists (sign-off's gatesim) shows the difference.
+* **The register files' clock branch.** It leads the registers by 57.0 ps at
+  its latest pin at SS, against about 60 ps planned (own clock report of
+  checks-functional in release-1.3; see Clocks).
+* **Pass-through stages at the east end.** Both stages lie at the east end of
+  the band, not stage 1 at the west edge as planned, so each input bit
+  crosses the block before its first register (see Coefficient
+  pass-through; base layout as rebuilt in release-1.3).
+* **No board driver in the views.** Timed without one, the views' worst hold
+  at SS is -1.19 ps in the base and -1.13 ps in ``eco148`` (+0.04 ps in
+  ``eco152``), at the pass-through inputs as far as revision A's views
+  showed (release-1.3, as handoff-4). A chip that drives them faster than a
+  BUFx2 must add that hold (see Port timing).
+* **Sign-off's shift-mode audit is slow.** It takes most of each sign-off
+  run: the checks that wait for it ended 53 minutes into the base's run of
+  signoff-4, and the base's and ``eco152``'s runs side by side took 44
+  minutes in release-1.3. The configurations triple sign-off's time-outs
+  (``patience = 3``).
+* **Old round generators.** The ``eco152`` round generators before round 6
+  still repeat their preamble and their collection of late clock leaves.
+  They were not rewritten, since their change lists could not be generated
+  again from the same parasitics to show that nothing changed.
+* **The clock trunk's double-width rule has no effect.** The router keeps the
+  least width on M5 to M7, and the plan records the default width (Routing
+  and clock tree). Removing the statement was tried during release 1.1's
+  work: the same inputs then route to another base layout (DEF digest
+  3b247107... against d5525219..., 164,410 against 165,816 components), so it
+  stays, with the reason in the clock tree script. That trial has no record
+  of its own.
+* **Mutants and one-change cases.** A mutant of the correlation array's
+  window registers survives every run, because no input can show it. The
+  solver's clock-gate mutant is caught by the project's own gate check, not
+  by sign-off's benches. Several of REINTERP's one-change cases fail one run
+  only. The testbench page lists them; sign-off killed 96.7% of its mutants
+  in release-1.3.
+* **Compare points on random cycles.** 2,343 of 49,447 compare points of
+  sign-off's RTL check rest on random cycles rather than a proof, all in the
+  correlation array, as in release 1.2 (release-1.3); every new register is
+  proved.
+* **Typical-only register file views.** See above: every figure through a
+  register file is an estimate.

@@ -266,19 +266,28 @@ synchronizers and the address, data and read data as buses held stable by the
 handshake. Each crossing is bounded by a maximum delay of one ``clk`` period,
 and hold is not checked on it.
 
-There are two timing modes. The functional mode holds ``test_mode`` and
-``scan_en`` at 0 by case analysis, since the chip drives both only in test and
-the specification has no at-speed capture mode. Shift mode runs both clocks at
-100 MHz, holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that it
-times the scan enable's paths into every scan flop and clock gate and the
-capture paths beside the shift paths. There ``scan_en`` has the port budget
-against each clock, and each pairing across the two clocks is bound by one
-shift period, with hold not checked, because the tester holds it for a whole
-shift period around each switch. The functional crossings keep their bound
-of one ``clk`` period in both modes. Synthesis, the flow and the ECO rounds
-read implementation constraints that leave ``scan_en`` free with its
+There are two timing modes. The functional mode (``constraints/bdof_func.sdc``)
+holds ``test_mode`` and ``scan_en`` at 0 by case analysis, since the chip
+drives both only in test and the specification has no at-speed capture mode;
+their port budgets stay in the file. Shift mode (``constraints/bdof_shift.sdc``)
+runs both clocks at 100 MHz, holds ``test_mode`` at 1 and leaves ``scan_en``
+free, so that it times the scan enable's paths into every scan flop and clock
+gate and the capture paths beside the shift paths. There ``scan_en`` has 40%
+of the shift period as input delay against each clock, and each pairing
+across the two clocks is bound by one shift period, with hold not checked,
+because the tester holds it for a whole shift period around each switch. The
+bounds name their ends, the scan enable pins of the other clock's flops and
+clock gates (77 on ``csr_clk``, 15,192 on ``clk``), because a path's start
+point is the port itself and sign-off's exceptions check found no path under
+a ``-through`` form (runs/constraints-1.rst). The functional crossings keep
+their bound of one ``clk`` period in both modes, and fit it in shift mode
+too. Synthesis, the flow and the ECO rounds read implementation constraints
+(``constraints/bdof_impl.sdc``) that leave ``scan_en`` free with its
 functional port budget, so that they build and repair the scan enable's tree
-and the shift paths too.
+and the shift paths too. With them synthesis writes the same netlist, byte
+for byte, as before the modes were split (runs/constraints-1.rst), so every
+layout stays as built; the release run rebuilds all three and compares their
+DEF digests.
 
 There are three resets, ``rst_n`` and ``pt_rst_n`` on ``clk`` and
 ``csr_rst_n`` on ``csr_clk``. ``rst_n`` is the decode pipe's reset, which the
@@ -435,6 +444,14 @@ the north edge, go into the tile banks right below, are read down into the
 correlation array and the solver, and the output stage below them writes the
 output macros next to the output pins on the south edge.
 
+The placement picture in the README (runs/placement.png) shows the placed
+cells of the base grade's revision B layout coloured by unit: the row of 18
+tile register files under the fetch ports on the north edge, the two output
+register files at the south centre above the output pins, and the
+pass-through band (striped rows) along the south edge between its pins on
+the west and east edges. Cells without a unit name take the unit of the nearest
+named cell on their nets, and clock-tree buffers stay black.
+
 ==================  ======  ==========  ================================================
 band, north first   depth   area        contents
 ==================  ======  ==========  ================================================
@@ -563,7 +580,8 @@ An ECO round is a script on the routed base database. It may resize cells,
 swap their threshold flavour and insert buffers, and then routes
 incrementally. Each round is proved equal to the frozen RTL and signed off
 again with the same limits, a table of the frozen items and a period goal of
-675.7 ps. Each round's slack is recorded in runs/.
+675.7 ps. Each round's slack is recorded in runs/, and the ECO rounds page
+gives every round's slack in one table per grade.
 
 ===================================================  ========================
 limit                                                value
@@ -680,6 +698,7 @@ SLVT cap of 32% and the clock-tree rule (only new sinks on existing leaves
 and resized buffers) hold as for the timing rounds. Each grade's final
 netlist is proved equal to revision B's RTL with ``scan_en`` held at 0, and
 the same proof against revision A's RTL must fail. The rounds and their
-slack are recorded in runs/functional-1.rst. Release 1.3 delivers revision B on the
+slack are recorded in runs/functional-1.rst and tabled on the ECO rounds
+page. Release 1.3 delivers revision B on the
 three grades, signed off in one run from a clean clone
 (runs/release-1.3.rst).
