@@ -529,24 +529,24 @@ gave every sign-off figure of signoff-4 again.
   repair swapped cells on existing paths under 6 ps as well.
 * **Cells of the xp and x1p sizes.** The flow's keep-out list names them, as
   the platform's does, to ease routing congestion. The delivered layouts
-  hold 2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells of
-  these sizes, counted by cell name in the final DEFs whose digests
+  hold 2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells
+  of these sizes, counted by cell name in the final DEFs whose digests
   release-1.3 gives, with fill cells left out; that is about 2.5% of the
   98,118 placed cells. Most were not placed by the rounds: revision A's base
   layout already holds 2,414. The synthesized netlist has none; the flow's
   timing repair at the floorplan, which resized 38,450 cells, left 5,958,
   and later repairs brought them to 2,414 by the clock tree. That repair did
-  not keep to the list, and why was not examined. ``eco148``'s timing round added 12
-  net and ``eco152``'s rounds 11 more (2,426 and 2,437 in revision A's
-  layouts), and the functional round added 7, 14 and 23, among them one
+  not keep to the list, and why was not examined. ``eco148``'s timing round
+  added 12 net and ``eco152``'s rounds 11 more (2,426 and 2,437 in revision
+  A's layouts), and the functional round added 7, 14 and 23, among them one
   HB1xp67 hold buffer in ``eco152``. What shows them acceptable on these
   layouts: on every grade the router reported no violation, and sign-off's
   routing check found 0 rule violations, 0 shorts and 0 open nets, its LVS
-  found 0 shorts and 0 open nets, and its DRC 0
-  violations (release-1.3). Sign-off's DRC deck runs on 63 of the die's 312
-  windows, so not every one of these cells was checked against the design
-  rules, and the LVS traces metal to the cells' pins without extracting
-  devices. Sign-off has no rule against the sizes themselves.
+  found 0 shorts and 0 open nets, and its DRC 0 violations (release-1.3).
+  Sign-off's DRC deck runs on 63 of the die's 312 windows, so not every one
+  of these cells was checked against the design rules, and the LVS traces
+  metal to the cells' pins without extracting devices. Sign-off has no rule
+  against the sizes themselves.
 * **The revision A bad case ends undecided.** The equivalence of the base's
   final netlist against revision A's RTL, the functional round's bad case,
   ends INCONCLUSIVE (exit 2) rather than with a trace (release-1.3): the two

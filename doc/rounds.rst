@@ -65,12 +65,12 @@ handed off at 657.9 ps; the grade's configuration and the target's pending
 row are gone. Its setup margin at SS after round 6 was 0.02 ps.
 
 Removing ``scan_en`` from functional timing moved each grade's worst
-functional path (runs/constraints-1.rst): the base's from ``scan_en`` into
-the register bridge (+15.0 ps) to the solver's reciprocal into ``y_low_q``
-(+22.8 ps); ``eco148``'s stays the column select into a gradient register in
-the correlation array (+2.2 ps), where ``scan_en`` had followed at +3.1 ps;
-and ``eco152``'s moved from ``scan_en`` to the correlation array's column
-select into a gradient register.
+functional path (runs/constraints-1.rst, runs/eco152-6.rst): the base's from
+``scan_en`` into the register bridge (+15.0 ps) to the solver's reciprocal
+into ``y_low_q`` (+22.8 ps); ``eco148``'s stays the column select into a
+gradient register in the correlation array (+2.2 ps), where ``scan_en`` had
+followed at +3.1 ps; and ``eco152``'s moved from ``scan_en`` to the
+correlation array's column select into a gradient register.
 
 Functional round: revision B
 ----------------------------
