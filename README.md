@@ -48,16 +48,16 @@ Every figure is from run release-1.3 (commit 286fd45), whose sign-off
 reports equal those of run signoff-4 (commit 59d1c6d). Timing is at SS
 (0.63 V, 100 C) unless marked; power at SS is 230.3, 237.7 and 244.0 mW.
 Scan, gating, latency, utilization, SLVT and the footprint are the
-project's own checks in that run. The two latency counts are explained in
-[tb/README.rst](tb/README.rst), and the constraints of each mode in the
-[design plan](doc/spec.rst) (Clocks and resets) and the
+project's own checks in that run. The two latency counts are explained on
+the [Testbench](tb/README.rst) page (Solver latency), and the constraints of
+each mode in the [design plan](doc/spec.rst) (Clocks and resets) and the
 [integration notes](doc/integration.rst) (Port timing). The slack of every
-ECO round is in [doc/rounds.rst](doc/rounds.rst), and the list of runs in
-[runs/README.rst](runs/README.rst).
+ECO round is on the [ECO rounds](doc/rounds.rst) page, and every run is
+listed on the [Runs](runs/README.rst) page.
 
 ## What is closed and what is open
 
-Closed: release 1.3 ([runs/release-1.3.rst](runs/release-1.3.rst)), one
+Closed: release 1.3 (its record: [Release 1.3](runs/release-1.3.rst)), one
 uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone of
 commit 286fd45, which rebuilt revision A's layouts with release 1.2's DEF
 digests, laid the functional round on each grade, and ended with SIGNOFF
@@ -81,8 +81,8 @@ within its target and with its figure, are listed in the
   timing round, compares the layouts with release 1.2's digests, lays the
   functional round, and runs sign-off's layout and slack checks, the
   equivalence proofs and every own check with its bad case. A dry run from
-  a clean clone of 286fd45 with an empty home passed all 32 steps in 2,127 s
-  (35 minutes).
+  a clean clone of commit 62c75fb with an empty home passed all 32 steps in
+  2,077 s (35 minutes).
 - `make signoff` rebuilds everything from a clean checkout and runs
   `signoff run` on `signoff/bdof.toml`, `signoff/bdof_eco148.toml` and
   `signoff/bdof_eco152.toml`, then the own checks and the views;
@@ -92,11 +92,11 @@ within its target and with its figure, are listed in the
   netlist, SPEF, SDC) into `build/handoff/`. In release-1.3 the views and
   their checks took the last 19 minutes of the run.
 
-[scripts/README.rst](scripts/README.rst) lists every step. The project
+[Building, testing and sign-off](scripts/README.rst) lists every step. The project
 needs the `signoff` command, which is its sign-off; OpenROAD-flow-scripts
 with the ASAP7 platform; OpenROAD, Yosys, Verilator and KLayout; and the
 team's synthesis, place-and-route, simulation and equivalence tools, whose
-versions and uses are in [tools/README.rst](tools/README.rst).
+versions and uses are on the [Tools](tools/README.rst) page.
 
 ## Layout of the repository
 
