@@ -86,10 +86,10 @@ runs/.
        value that ``rst_n`` has just cleared, and a write that was already
        performed is performed again after ``csr_rst_n``.
      - moderate
-     - Accesses stall while ``rst_n`` is asserted, and the read-data holding
-       register is not cleared by ``rst_n``. The interface specification
-       (Register access and resets) gives the outcome for either reset in
-       each phase of the handshake.
+     - An access that the core has not performed waits while ``rst_n`` is
+       asserted, and the read-data holding register is not cleared by
+       ``rst_n``. The interface specification (Register access and resets)
+       gives the outcome for either reset in each phase of the handshake.
      - reset_sweep (each reset in each cycle of a register transfer),
        reset_core, reset_csr
    * - 8
@@ -141,8 +141,8 @@ runs/.
      - serious
      - The sender keeps ``pt_in_valid`` low from the assertion of
        ``pt_rst_n`` until the fourth rising ``clk`` edge after its release,
-       as stated in the interface specification (Resets) and the
-       integration notes.
+       the first at which a beat may be sampled, as stated in the interface
+       specification (Resets).
      - reset_pt (assertion on the testbench's sender, and a directed beat at
        the first allowed cycle)
    * - 14
@@ -166,7 +166,7 @@ runs/.
    * - 16
      - One mode 2 block and no register access. If the decision counter and
        the count slots were clocked on the register block's gated branch,
-       they would see no edge in the block's 192 or so cycles, so REINTERP
+       they would see no edge in the block's 256 cycles, so REINTERP
        would add 0 or a stale slot instead of 16.
      - serious
      - Each new flop sits on the clock branch of its own unit: the decision

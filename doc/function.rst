@@ -126,7 +126,7 @@ pass runs over the 11 tile rows ``y = 4u .. 4u+10`` and the four columns
 ``i = 4u .. 4u+3``::
 
     H_k[y][j] = (sum over t = 0..7 of F[qx][t] * R_k[y][j+t]) >> 2      range -6138..22506
-    Q_k[i][j] = (sum over t = 0..7 of F[qy][t] * H_k[i+t][j]) >> 6      range -16878..33247
+    Q_k[i][j] = (sum over t = 0..7 of F[qy][t] * H_k[i+t][j]) >> 6      range -16880..33247
     out       = clip3(lo, hi, (Q_0[i][j] + Q_1[i][j] + 16) >> 5)
 
 At phase 0 both passes reduce to ``Q = 16 * R``, the 14-bit scale of the

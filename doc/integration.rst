@@ -77,14 +77,18 @@ Clocks
 ------
 
 ``clk`` is the core clock. ``csr_clk`` is the 100 MHz register clock, which
-may have any phase and frequency relation to ``clk``. The block crosses
+may have any phase relation to ``clk`` but must be the slower of the two,
+because the register bridge's recovery after ``csr_rst_n`` relies on it (see
+the interface specification, Register access and resets). The block crosses
 between the two only in its register bridge, through its own synchronizers,
 so the chip should time them as asynchronous. In scan shift both clocks run at
 100 MHz.
 
 Both clocks must run while their resets are asserted. The reset is asserted
 asynchronously, but the flops are cleared by a synchronous reset on their own
-clock edges.
+clock edges. ``csr_clk`` may stop while ``csr_rst_n`` is high. The block keeps
+its state in any phase of an access, and an access in progress completes once
+``csr_clk`` runs again.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pins. The chip should therefore treat each
@@ -258,10 +262,10 @@ The pass-through has its own reset, so ``rst_n`` never drops a coefficient
 beat and ``pt_rst_n`` does not disturb decoding. ``pt_rst_n`` clears the two
 valid bits, so the beats in flight when it is asserted are lost. The sender
 must keep ``pt_in_valid`` low from the assertion of ``pt_rst_n`` until the
-edge that the interface specification (Resets) names, because the block has no
-ready to hold it off and a beat sent earlier can be lost. The simplest way is
-to reset the entropy decoder's output with the same ``pt_rst_n`` and keep it
-from sending before that edge.
+edge that the interface specification (Resets) names as the first at which a
+beat may be sampled. The block has no ready to hold it off, and a beat sampled
+earlier can be lost. The simplest way is to reset the entropy decoder's output
+with the same ``pt_rst_n`` and keep it from sending before that edge.
 
 Resets
 ------
@@ -294,10 +298,12 @@ Register port
 
 The register host must run on ``csr_clk`` and use the four-phase handshake
 that the interface specification (Register handshake) defines, where the
-registers are listed too. The handshake makes the port safe at any ratio between
-``csr_clk`` and ``clk``. At 100 MHz an access takes 70 to 90 ns from request
-to acknowledge. An access waits while ``rst_n`` holds the core, so a host with
-a timeout must allow for the longest ``rst_n`` that the chip applies.
+registers are listed too. The handshake makes the port safe at any phase
+relation between the clocks, as long as ``csr_clk`` is the slower one (see
+Clocks). At 100 MHz an access takes 70 ns, counted as the interface
+specification (Register handshake) counts it. An access that the core has not
+performed waits while ``rst_n`` holds the core, so a host with a timeout must
+allow for the longest ``rst_n`` that the chip applies.
 ``csr_rst_n`` drops an access in progress. What the host sees when either
 reset cuts an access is in the interface specification (Register access and
 resets).
@@ -503,9 +509,15 @@ file is an estimate.
 Known limitations
 -----------------
 
-Each of these is within its target. Figures name their run; release-1.3
-gave every sign-off figure of signoff-4 again.
+The first of these misses its target, and the others are within theirs.
+Figures name their run; release-1.3 gave every sign-off figure of signoff-4
+again.
 
+* **Re-interpolated subblocks are slow.** The output stage takes four times a
+  corrected subblock's time for a re-interpolated one, where the
+  specification asks for three, and a re-interpolation block takes 256 cycles
+  at four lanes (design plan, Motion store and output stage). This target is
+  missed.
 * **Thin margins in the faster grades.** ``eco148`` and ``eco152`` keep
   +4.8 ps and +4.3 ps of setup at SS, and +4.7 ps and +3.0 ps of hold at FF on
   scan paths (release-1.3). The limits hold both to a setup uncertainty of

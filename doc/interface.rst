@@ -76,9 +76,9 @@ tile on each of the four fetch ports and the ``n``-th block on the output port
 belong together. The block holds LAMBDA and THRESH as they stood at the edge
 that accepted its command.
 
-The command queue holds two commands, and each fetch port has two tile
-buffers, so the command source and the fetch may run up to two blocks ahead of
-the output.
+The command queue holds two commands, each fetch port two tiles and the
+output buffer two blocks. With the output stalled, the block therefore accepts
+up to six commands and four tiles on each fetch port.
 
 Fetch beats
 -----------
@@ -129,7 +129,7 @@ address  name        access  reset         function
 0x04     STATUS      RO      0             bit 0 busy: an accepted command's block has
                                            not left the output port
 0x05     BLOCKS      RW      0             blocks whose last output beat has moved
-0x06     SCRATCH     RW      0             free for software
+0x06     SCRATCH     RW      0             bits 31:0 free for software
 0x07     REINTERP    RW      0             re-interpolated subblocks of blocks whose
                                            last output beat has moved, wraps at 2^32
 =======  ==========  ======  ============  ==========================================
@@ -161,10 +161,12 @@ The block latches the address, write flag and data of a request when it
 samples ``reg_req``, so the host may change them as soon as ``reg_ack`` rises,
 even before it drops ``reg_req``. The block never starts an access while
 ``reg_ack`` is high, and it holds ``reg_ack`` high until ``reg_req`` is low, so
-a request held high after its acknowledge is not served twice. An access takes
-seven to nine ``csr_clk`` cycles from request to acknowledge, because the
-request and the acknowledge each cross through a two-stage synchronizer and
-the read data are captured one cycle after the request is withdrawn.
+a request held high after its acknowledge is not served twice. At the rated
+clocks an access takes seven ``csr_clk`` cycles (70 ns), counted from the edge
+that launches ``reg_req`` to the first edge at which ``reg_ack`` is sampled
+high. ``reg_ack`` rises just after the sixth edge. The request and the
+acknowledge each cross through a two-stage synchronizer, and the read data are
+captured one cycle after the request is withdrawn.
 
 Concurrent updates
 ------------------
@@ -211,14 +213,15 @@ reset          minimum    clears                                       keeps
                                                                        all else
 =============  =========  ===========================================  ===================
 
-The ports behind a reset behave as follows, from the edge at which the reset
-is asserted until two ``clk`` (or ``csr_clk``) edges after it is released:
+The ports behind a reset behave as follows, from the assertion of the reset
+until two ``clk`` (or ``csr_clk``) edges after it is released:
 
-* ``rst_n``: ``cmd_ready``, the four ``fetch_*_ready`` and ``out_valid`` are low.
-  A tile cut by the reset is dropped, and the fetch starts the next tile from
-  its first beat. Blocks in flight are lost, and the first command after the
-  reset starts block 0 again. ``reg_ack`` stays as it is and register accesses
-  stall until the core leaves reset.
+* ``rst_n``: ``cmd_ready``, the four ``fetch_*_ready`` and ``out_valid`` are
+  low. A tile cut by the reset is dropped, and the fetch starts the next tile
+  from its first beat. Blocks in flight are lost, and the first command after
+  the reset starts block 0 again. ``rst_n`` does not force ``reg_ack``. An access that the core
+  has performed goes on as the table in Register access and resets gives, and
+  any other waits until the core leaves reset.
 * ``csr_rst_n``: ``reg_ack`` is low, and the access in progress is dropped.
 * ``pt_rst_n``: ``pt_out_valid`` is low.
 
@@ -229,7 +232,8 @@ from its pin.
 
 The pass-through has no ready, so the sender must keep ``pt_in_valid`` low
 from the assertion of ``pt_rst_n`` until the fourth rising edge of ``clk``
-after its release. A beat sent earlier may be lost.
+after its release. A beat may first be sampled at that fourth edge, and one
+sampled earlier may be lost.
 
 Register access and resets
 --------------------------

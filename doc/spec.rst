@@ -151,10 +151,14 @@ The solver never stalls, so its results go into a motion store of 16 entries
 per tile half, which is freed with its half. A store of one subblock row would
 be overwritten in that case.
 
-A corrected subblock takes 16 / ``LANES`` cycles in the output stage and a
-re-interpolated one 48 / ``LANES``. The interface specification (Throughput)
-gives the time of a subblock row with ``k`` re-interpolated subblocks. A slow
-block holds its half longer, and the fetch sees that as ready held low.
+The output stage walks every subblock row in 64 / ``LANES`` cycles, which
+gives a corrected subblock 16 / ``LANES``, and then takes 48 / ``LANES`` more
+for each re-interpolated subblock. A re-interpolated subblock therefore costs
+64 / ``LANES`` cycles, four times a corrected one where the specification asks
+for three, and a re-interpolation block takes 256 cycles at four lanes. The
+interface specification (Throughput) gives the time of a subblock row with
+``k`` re-interpolated subblocks. A slow block holds its half longer, and the
+fetch sees that as ready held low.
 
 The output stage completes a subblock row at the end of its 16 cycles, and the
 port drains its 16 beats in the next 16 cycles. The last subblock row of
@@ -315,10 +319,9 @@ other two edges are margin.
 
 The release also passes through the synchronizer, which lets go after the
 second or third rising edge, depending on where the release falls against the
-first. The flops leave reset at the edge after that, the third or the fourth.
-The pass-through has no ready, so its sender must keep ``pt_in_valid`` low
-until the fourth rising edge after ``pt_rst_n`` is released, as the interface
-specification (Resets) states.
+first. The flops load from the edge after that, the third or the fourth, so a
+pass-through beat may first be sampled at the fourth rising edge after
+``pt_rst_n`` is released (interface specification, Resets).
 
 Clock gating
 ~~~~~~~~~~~~

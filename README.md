@@ -40,6 +40,7 @@ bridge; clock-tree buffers black.
 | ECO footprint, all rounds | at most 3% | 0.44% (433 cells) | 0.76% (738) | 1.81% (1,767) |
 | equivalence | netlist equals RTL | EQUIVALENT to revision B | EQUIVALENT | EQUIVALENT |
 | block rate | cycles x lanes at most 256 | 64 x 4 = 256 | same RTL | same RTL |
+| re-interpolated subblock | 3 times a corrected one | 4 times (missed), (64 + 48 k) / LANES cycles a subblock row | same RTL | same RTL |
 | motion latency | at most 18 cycles | 13 end to end, 9 in the solver | same RTL | same RTL |
 | die | at most 29,220 um2 | 251.2 x 116.3 um (29,219.9 um2) | same | same |
 | size | about 82,000 cells, 20 macros | 78,312 cells, 20 macros | same | same |
@@ -68,10 +69,11 @@ size, the constraints of both modes, the flow to GDS, the timing and
 functional ECO rounds, and the hand-off views, timed against sign-off
 within 1 ps.
 
-Open: nothing. There is no pending row in `tb/` or `signoff/`. The figures
-above come from release-1.3 on commit 286fd45. Known limitations, each
-within its target and with its figure, are listed in the
-[integration notes](doc/integration.rst) (Known limitations).
+Open: the time of a re-interpolated subblock, which misses its target (four
+times a corrected one's, where the specification asks for three). There is
+no pending row in `tb/` or `signoff/`. The figures above come from
+release-1.3 on commit 286fd45. Known limitations, with their figures, are
+listed in the [integration notes](doc/integration.rst) (Known limitations).
 
 ## Testing and sign-off
 
