@@ -100,10 +100,11 @@ xcheck: $(XCHECK_FILELIST)
 	[ $$failed -eq 0 ]
 
 # White-box checks bound into the block: the latency from the correlation array's last row to the motion
-# store, the solver's own latency and the clock gates in idle stretches. Sign-off builds the bench from
-# design.json alone, so these files are compiled only here.
+# store, the solver's own latency and the clock gates in idle stretches. The reset probe, bound into the
+# bench, forces bridge and synchronizer state in three runs. Sign-off builds the bench from design.json
+# alone, so these files are compiled only here.
 PROBES_DIR ?= build/probes
-PROBES_FILES := tb/bdof_corr_probe.sv tb/bdof_solver_probe.sv tb/bdof_gate_probe.sv
+PROBES_FILES := tb/bdof_corr_probe.sv tb/bdof_solver_probe.sv tb/bdof_gate_probe.sv tb/bdof_reset_probe.sv
 PROBES_FILELIST := $(PROBES_DIR)/probes.f
 PROBES_VERILATOR := $(PROBES_DIR)/verilator/bdof_tb
 PROBES_MUTANT := tests/cases/solver_gate_stuck.patch
@@ -115,13 +116,19 @@ $(PROBES_FILELIST): design.json $(SIM_MODELS) $(SIM_BENCH) $(SIM_RTL) $(PROBES_F
 	@mkdir -p $(@D)
 	printf '%s\n' $(abspath $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(PROBES_FILES)) > $@
 
+# Runs in which the reset probe acts, each with the start of its result line
+PROBES_RESET_reset_min := power-up request
+PROBES_RESET_regs := power-up request
+PROBES_RESET_reset_core := core reset skew
+
 # A run passes when the bench passes and every check prints its result. $(1) is the log, $(2) the run.
 define probes_run_report
 @grep -qx 'BENCH PASS' $(1) || { tail -n 20 $(1); exit 1; }
 @grep -q '^corr to motion latency: ' $(1) || { echo "$(2): the corr to motion latency check printed no result"; exit 1; }
 @grep -q '^solver latency: ' $(1) || { echo "$(2): the solver latency check printed no result"; exit 1; }
 @grep -q '^clock gates: ' $(1) || { echo "$(2): the clock gate check printed no result"; exit 1; }
-@grep -E '^(corr to motion latency|solver latency|clock gates): ' $(1) | sed 's/^/$(2): /'
+$(if $(PROBES_RESET_$(2)),@grep -q '^$(PROBES_RESET_$(2)): ' $(1) || { echo "$(2): the $(PROBES_RESET_$(2)) check printed no result"; exit 1; })
+@grep -E '^(corr to motion latency|solver latency|clock gates|power-up request|core reset skew): ' $(1) | sed 's/^/$(2): /'
 @grep -E '^FIGURE (corr_to_motion|solver)_latency_max' $(1) || true
 endef
 
@@ -189,3 +196,30 @@ probes-bad: $(PROBES_MUTANT_DIR)/probes.f $(PROBES_FILELIST)
 	  '^ERROR: .* corr to motion latency: subblock [0-9]+ of half [01] not stored within 12 cycles of its last row' \
 	  poppy sim -f $(PROBES_FILELIST) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
 	  $(SIM_ARGS_workload) +corr_to_motion_latency_limit=12 +period_ns=$(SIM_PERIOD_NS)
+
+# Bad cases of the reset probe: each of its checks must fail with its own message on the RTL in
+# build/revision_b
+REVISION_B_RTL ?= $(addprefix build/revision_b/,$(SIM_RTL))
+PROBES_REVISION_B := $(PROBES_DIR)/revision_b/probes.f
+
+$(PROBES_REVISION_B): $(REVISION_B_RTL) $(SIM_MODELS) $(SIM_BENCH) $(PROBES_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(SIM_MODELS) $(REVISION_B_RTL) $(SIM_BENCH) $(PROBES_FILES)) > $@
+
+probes-bad: probes-bad-revision-b
+
+.PHONY: probes-bad-revision-b
+
+probes-bad-revision-b: $(PROBES_REVISION_B)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/power_up_request_a.log \
+	  '^ERROR: .* power-up request: case A, LAMBDA read [0-9a-f]+ after the resets' \
+	  poppy sim -f $(PROBES_REVISION_B) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(POPPY_ARGS_reset_min) $(SIM_ARGS_reset_min) +period_ns=$(SIM_PERIOD_NS)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/power_up_request_b.log \
+	  '^ERROR: .* power-up request: case B, LAMBDA read [0-9a-f]+ after the resets' \
+	  poppy sim -f $(PROBES_REVISION_B) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(SIM_ARGS_regs) +period_ns=$(SIM_PERIOD_NS)
+	bash scripts/expect_failure.sh $(PROBES_DIR)/bad/core_reset_skew.log \
+	  '^ERROR: .* core reset skew: (cmd|fetch_ref0) handshake at an edge with the core still in reset' \
+	  poppy sim -f $(PROBES_REVISION_B) --top bdof_tb --seed 1 --threads $(SIM_THREADS) --stop-after-errors 1 \
+	  $(SIM_ARGS_reset_core) +period_ns=$(SIM_PERIOD_NS)
