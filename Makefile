@@ -18,15 +18,30 @@ NETLIST := $(SYNTH_DIR)/bdof.v
 # RTL as design.json lists it; the register file's own model is for simulation only.
 RTL_FILES ?= $(filter-out %_model.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 
-# Revision A of the RTL, which the layouts and the timing rounds are built from. rtl/ holds revision B, and
-# a copy of it is patched back, so that an exported tree without history rebuilds every layout.
+# Revisions A and B of the RTL. The layouts and the timing rounds are built from revision A, and the
+# functional round lays revision B on them. rtl/ holds revision C, and copies of it are patched back, revision B
+# from rtl/ and revision A from revision B, so that an exported tree without history rebuilds every layout.
+# Revision B's files must match their committed digests.
+REVISION_B_DIR := build/revision_b
+REVISION_B_FILES := $(addprefix $(REVISION_B_DIR)/,$(RTL_FILES))
+
+$(REVISION_B_DIR)/files.txt: $(RTL_FILES) eco/revision_b.patch eco/revision_b_rtl.sha256
+	rm -rf $(REVISION_B_DIR)
+	mkdir -p $(REVISION_B_DIR)
+	cp --parents $(RTL_FILES) $(REVISION_B_DIR)
+	patch -s -p1 -d $(REVISION_B_DIR) < eco/revision_b.patch
+	cd $(REVISION_B_DIR) && sha256sum --quiet --strict -c $(CURDIR)/eco/revision_b_rtl.sha256
+	printf '%s\n' $(REVISION_B_FILES) > $@
+
+$(REVISION_B_FILES): $(REVISION_B_DIR)/files.txt
+
 REVISION_A_DIR := build/revision_a
 REVISION_A_FILES := $(addprefix $(REVISION_A_DIR)/,$(RTL_FILES))
 
-$(REVISION_A_DIR)/files.txt: $(RTL_FILES) eco/revision_a.patch
+$(REVISION_A_DIR)/files.txt: $(REVISION_B_DIR)/files.txt eco/revision_a.patch
 	rm -rf $(REVISION_A_DIR)
 	mkdir -p $(REVISION_A_DIR)
-	cp --parents $(RTL_FILES) $(REVISION_A_DIR)
+	cp -r $(REVISION_B_DIR)/rtl $(REVISION_A_DIR)/rtl
 	patch -s -p1 -d $(REVISION_A_DIR) < eco/revision_a.patch
 	printf '%s\n' $(REVISION_A_FILES) > $@
 

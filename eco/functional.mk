@@ -48,16 +48,15 @@ $(FUNCTIONAL_PATCH): eco/reinterp_patch.sv tools/synth_patch.tcl
 	$(PATCH_SYNTH_COMMAND) $(@D) $(FUNCTIONAL_PATCH_PERIOD_PS) eco/reinterp_patch.sv > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-# Revision B synthesized as revision A was, for sign-off's netlist checks and the equivalence hints
+# Revision B synthesized as revision A was, for the equivalence hints
 FUNCTIONAL_SYNTH := $(FUNCTIONAL_BUILD)/synth
-$(FUNCTIONAL_SYNTH)/bdof.v: $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_impl.sdc constraints/bdof_func.sdc \
+$(FUNCTIONAL_SYNTH)/bdof.v: $(REVISION_B_FILES) tools/synth.tcl tools/flow.mk constraints/bdof_impl.sdc constraints/bdof_func.sdc \
                             constraints/bdof_synth.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH_COMMAND) $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+	$(SYNTH_COMMAND) $(@D) $(REVISION_B_FILES) > $(@D)/synth.log 2>&1
 	tail -n 4 $(@D)/synth.log
 
-# Sign-off's netlist checks (size, equiv, gatesim, record) read it
 .PHONY: functional-synth
 functional-synth: $(FUNCTIONAL_SYNTH)/bdof.v
 
@@ -125,7 +124,7 @@ $(FUNCTIONAL_BUILD)/%.def $(FUNCTIONAL_BUILD)/%.v &: $(FUNCTIONAL_BUILD)/%.odb e
 # Equivalence of a round's netlist against revision B's RTL
 $(FUNCTIONAL_BUILD)/%_equiv.txt: $(FUNCTIONAL_BUILD)/%.v $(FUNCTIONAL_SYNTH)/bdof.v tools/equiv.mk tools/equiv.yaml \
                                   tools/strip_port.py
-	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*_equiv,$<,$(RTL_FILES),$(FUNCTIONAL_SYNTH))
+	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*_equiv,$<,$(REVISION_B_FILES),$(FUNCTIONAL_SYNTH))
 	tail -n 5 $(FUNCTIONAL_BUILD)/$*_equiv/equiv.log > $@
 
 # Final report and merged GDS of each grade's last round
@@ -173,7 +172,7 @@ $(addprefix equiv-functional-,$(FUNCTIONAL_GRADES)): equiv-functional-%: $(FUNCT
 
 $(FUNCTIONAL_BUILD)/%/equiv.txt: $(FUNCTIONAL_BUILD)/%/final.def $(FUNCTIONAL_SYNTH)/bdof.v tools/equiv.mk tools/equiv.yaml \
                                  tools/strip_port.py
-	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*/equiv,$(call functional_results,$*)/6_final.v,$(RTL_FILES),$(FUNCTIONAL_SYNTH))
+	$(call equiv_run,$(shell readlink -m $(FUNCTIONAL_BUILD))/$*/equiv,$(call functional_results,$*)/6_final.v,$(REVISION_B_FILES),$(FUNCTIONAL_SYNTH))
 	tail -n 5 $(FUNCTIONAL_BUILD)/$*/equiv/equiv.log > $@
 
 # Bad cases: a tree buffer added with the new flops, and the base grade's netlist against revision A's RTL.

@@ -67,35 +67,57 @@ module bdof #(
     logic csr_reset_n;
     logic pt_reset_n;
 
+    logic core_held_n;
+    logic core_csr_reset_n;
+
     bdof_reset_sync u_rst_core (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_n)
+        .clk        (clk),
+        .rst_in_n   (rst_n),
+        .test_mode  (test_mode),
+        .after_n    (1'b1),
+        .rst_out_n  (core_reset_n),
+        .held_out_n (core_held_n)
     );
 
     // The port gates take a reset copy of their own, so that the wide reset tree of the core stays off
-    // the ready and valid outputs. Both copies release on the same edge or one cycle apart, and the
-    // gated flops are still held by the core reset, so a port never shows a beat early.
+    // the ready and valid outputs. It synchronizes the core copy's release rather than the pin's, so the
+    // ports release two edges after the core whatever its first stage resolves to, and no handshake
+    // completes while the state behind a port is still held.
     bdof_reset_sync u_rst_port (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (port_reset_n)
+        .clk        (clk),
+        .rst_in_n   (rst_n),
+        .test_mode  (test_mode),
+        .after_n    (core_held_n),
+        .rst_out_n  (port_reset_n),
+        .held_out_n ()
     );
 
     bdof_reset_sync u_rst_csr (
-        .clk       (csr_clk),
-        .rst_in_n  (csr_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (csr_reset_n)
+        .clk        (csr_clk),
+        .rst_in_n   (csr_rst_n),
+        .test_mode  (test_mode),
+        .after_n    (1'b1),
+        .rst_out_n  (csr_reset_n),
+        .held_out_n ()
+    );
+
+    // rst_n on csr_clk, for the register bridge's csr_clk half
+    bdof_reset_sync u_rst_core_csr (
+        .clk        (csr_clk),
+        .rst_in_n   (rst_n),
+        .test_mode  (test_mode),
+        .after_n    (1'b1),
+        .rst_out_n  (core_csr_reset_n),
+        .held_out_n ()
     );
 
     bdof_reset_sync u_rst_pt (
-        .clk       (clk),
-        .rst_in_n  (pt_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (pt_reset_n)
+        .clk        (clk),
+        .rst_in_n   (pt_rst_n),
+        .test_mode  (test_mode),
+        .after_n    (1'b1),
+        .rst_out_n  (pt_reset_n),
+        .held_out_n ()
     );
 
     // Commands and block sequencing
@@ -690,22 +712,23 @@ module bdof #(
     logic [31:0] acc_rdata;
 
     bdof_csr_bridge u_csr_bridge (
-        .clk        (clk),
-        .core_rst_n (core_reset_n),
-        .csr_clk    (csr_clk),
-        .csr_rst_n  (csr_reset_n),
-        .scan_en    (scan_en),
-        .reg_req    (reg_req),
-        .reg_we     (reg_we),
-        .reg_addr   (reg_addr),
-        .reg_wdata  (reg_wdata),
-        .reg_ack    (reg_ack),
-        .reg_rdata  (reg_rdata),
-        .acc_valid  (acc_valid),
-        .acc_we     (acc_we),
-        .acc_addr   (acc_addr),
-        .acc_wdata  (acc_wdata),
-        .acc_rdata  (acc_rdata)
+        .clk            (clk),
+        .core_rst_n     (core_reset_n),
+        .core_csr_rst_n (core_csr_reset_n),
+        .csr_clk        (csr_clk),
+        .csr_rst_n      (csr_reset_n),
+        .scan_en        (scan_en),
+        .reg_req        (reg_req),
+        .reg_we         (reg_we),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_ack        (reg_ack),
+        .reg_rdata      (reg_rdata),
+        .acc_valid      (acc_valid),
+        .acc_we         (acc_we),
+        .acc_addr       (acc_addr),
+        .acc_wdata      (acc_wdata),
+        .acc_rdata      (acc_rdata)
     );
 
     bdof_csr #(.LANES(LANES)) u_csr (

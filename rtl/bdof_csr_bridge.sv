@@ -2,12 +2,16 @@
 // withdraws it when the acknowledge level arrives, takes the read data a cycle later and holds reg_ack until
 // reg_req and the acknowledge level are both low. The clk half performs the access for one cycle when the
 // request level rises, keeps its read data in a holding register and follows the request level with its
-// acknowledge.
+// acknowledge. The request level crosses only while the csr_clk half is out of both its resets: csr_rst_n
+// and rst_n, the latter seen through a synchronizer on csr_clk, which also withdraws the request. So no
+// access that a host did not raise since the last reset reaches the core, and a request that the host still
+// holds is raised again once rst_n has been seen.
 module bdof_csr_bridge (
     input  logic        clk,
     input  logic        core_rst_n,
     input  logic        csr_clk,
     input  logic        csr_rst_n,
+    input  logic        core_csr_rst_n,
     input  logic        scan_en,
 
     input  logic        reg_req,
@@ -31,6 +35,7 @@ module bdof_csr_bridge (
     logic        ack_q;
     logic        acknowledged;
     logic        start;
+    logic        request_level;
 
     // clk half
     logic        gclk;
@@ -40,11 +45,14 @@ module bdof_csr_bridge (
 
     // Request and acknowledge levels
     // The acknowledge synchronizer is never reset, so that right after csr_rst_n it already shows whether
-    // the clk half still holds an old acknowledge.
+    // the clk half still holds an old acknowledge. Both resets of the csr_clk half mask the request level
+    // from their assertion, before any csr_clk edge has cleared the request.
+    assign request_level = request & csr_rst_n & core_csr_rst_n;
+
     bdof_sync u_request_sync (
         .clk   (clk),
         .rst_n (core_rst_n),
-        .d     (request),
+        .d     (request_level),
         .q     (requested)
     );
 
@@ -67,7 +75,9 @@ module bdof_csr_bridge (
         end else begin
             request_in <= reg_req;
 
-            if (start) begin
+            if (!core_csr_rst_n) begin
+                request <= 1'b0;
+            end else if (start) begin
                 request <= 1'b1;
             end else if (acknowledged) begin
                 request <= 1'b0;
@@ -95,8 +105,7 @@ module bdof_csr_bridge (
     end
 
     // Read data
-    // It is taken a cycle after the request is withdrawn. A core reset can make the clk half repeat the
-    // access until it sees the request fall, and the holding register must not change under the capture.
+    // It is taken a cycle after the request is withdrawn.
     always_ff @(posedge csr_clk) begin
         if (capture) begin
             reg_rdata <= read_hold;

@@ -1,9 +1,13 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges, the pin itself in test mode
+// Reset synchronizer: asynchronous assertion, release after two clock edges, the pin itself in test mode.
+// The first stage takes after_n, tied high unless a copy must release after the synchronizer whose second
+// stage (held_out_n) drives it.
 module bdof_reset_sync (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
-    output logic rst_out_n
+    input  logic after_n,
+    output logic rst_out_n,
+    output logic held_out_n
 );
 
     logic meta;
@@ -14,10 +18,12 @@ module bdof_reset_sync (
             meta <= 1'b0;
             held_n <= 1'b0;
         end else begin
-            meta <= 1'b1;
+            meta <= after_n;
             held_n <= meta;
         end
     end
+
+    assign held_out_n = held_n;
 
     // Test-mode bypass built from kit cells, so that synthesis keeps it a mux. Folded into the logic
     // behind it, the raw pin would reach every reset gate in functional mode, where test_mode = 0 can't
