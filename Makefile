@@ -190,7 +190,7 @@ docs-bad:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off of the three grades: revision A's layouts to GDS and their digests, the functional round on
+# The whole sign-off of the three grades: revision A's layouts to GDS and their digests, the functional and reset rounds on
 # each, then the sign-off command on each, the shift-mode slack of scan_en, the project's own checks and the
 # hand-off views. The base's and eco152's sign-off runs go side by side with six processes each, which peaked
 # at 40 GB in use, and eco148's follows alone: four runs beside the own checks needed more than the machine's
@@ -201,18 +201,18 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 signoff:
 	built=0; signed=0; \
-	$(MAKE) -k final eco148 eco152 check-revision-a functional functional-synth || built=$$?; \
+	$(MAKE) -k final eco148 eco152 check-revision-a functional reset reset-synth || built=$$?; \
 	$(MAKE) -k -j 2 signoff-base signoff-eco152 || signed=$$?; \
 	$(MAKE) -k signoff-eco148 scan-en-slack own-checks handoff || signed=$$?; \
 	test $$built -eq 0 -a $$signed -eq 0
 
-signoff-base: functional-base functional-synth
+signoff-base: reset-base reset-synth
 	signoff run signoff/bdof.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof $(SIGNOFF_ARGS)
 
-signoff-eco148: functional-eco148 functional-synth
+signoff-eco148: reset-eco148 reset-synth
 	signoff run signoff/bdof_eco148.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco148 $(SIGNOFF_ARGS)
 
-signoff-eco152: functional-eco152 functional-synth
+signoff-eco152: reset-eco152 reset-synth
 	signoff run signoff/bdof_eco152.toml -j $(SIGNOFF_JOBS) --out build/signoff/bdof_eco152 $(SIGNOFF_ARGS)
 
 # Shift-mode slack of the paths from scan_en, setup and hold at every corner of each revision, timed with the
@@ -246,11 +246,12 @@ scan-en-slack:
 	CLK_PERIOD_PS=$(HANDOFF_PERIOD_base) bash scripts/expect_failure.sh $(SCAN_EN_DIR)/bad.log \
 	  'no timed path starts at scan_en' $(PNR_COMMAND) scripts/scan_en_slack.tcl | tail -n 2
 
-own-checks: final eco148 eco152 functional
+own-checks: final eco148 eco152 functional reset
 	$(MAKE) -k equiv equiv-eco148 equiv-eco152 xcheck probes probes-bad checks checks-bad checks-eco148 \
 	  checks-eco148-bad checks-eco152 check-revision-a-bad equiv-functional-base equiv-functional-eco148 \
-	  equiv-functional-eco152 checks-functional-base checks-functional-eco148 checks-functional-eco152 \
-	  checks-functional-bad check-views check-views-bad handoff-correlate-all handoff-correlate-bad
+	  equiv-functional-eco152 checks-functional-bad equiv-reset-base equiv-reset-eco148 equiv-reset-eco152 \
+	  checks-reset-base checks-reset-eco148 checks-reset-eco152 check-views check-views-bad handoff-correlate-all \
+	  handoff-correlate-bad
 
 # The 1.48 GHz revision
 include eco/eco148.mk
@@ -260,6 +261,9 @@ include eco/eco152.mk
 
 # Revision B on every grade
 include eco/functional.mk
+
+# Revision C on every grade
+include eco/reset.mk
 
 # Placement picture for the README
 include images.mk

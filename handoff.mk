@@ -1,13 +1,13 @@
 # Hand-off views of each revision for chip integration, and the checks of the views against their layout and
 # against sign-off
 
-# Revisions: netlist revision B on each grade, as its functional round leaves it
+# Revisions: netlist revision C on each grade, as its reset round leaves it
 HANDOFF_REVISIONS := base eco148 eco152
-HANDOFF_RESULTS_base := build/functional/base/flow/results/asap7/bdof/functional
+HANDOFF_RESULTS_base := build/reset/base/flow/results/asap7/bdof/reset
 HANDOFF_PERIOD_base := 704.2
-HANDOFF_RESULTS_eco148 := build/functional/eco148/flow/results/asap7/bdof/functional
+HANDOFF_RESULTS_eco148 := build/reset/eco148/flow/results/asap7/bdof/reset
 HANDOFF_PERIOD_eco148 := 675.7
-HANDOFF_RESULTS_eco152 := build/functional/eco152/flow/results/asap7/bdof/functional
+HANDOFF_RESULTS_eco152 := build/reset/eco152/flow/results/asap7/bdof/reset
 HANDOFF_PERIOD_eco152 := 657.9
 
 HANDOFF_REVISION ?= base

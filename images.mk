@@ -1,6 +1,6 @@
-# Placement picture for the README, from the base grade's routed layout of revision B
+# Placement picture for the README, from the base grade's routed layout of revision C
 
-PLACEMENT_DEF ?= build/functional/base/flow/results/asap7/bdof/functional/6_final.def
+PLACEMENT_DEF ?= build/reset/base/flow/results/asap7/bdof/reset/6_final.def
 PLACEMENT_WORK := build/images
 OPENROAD ?= openroad
 

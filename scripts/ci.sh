@@ -26,7 +26,7 @@ step() {
 }
 
 
-for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad equiv checks checks_bad probes probes_bad eco eco_equiv eco_checks eco_checks_bad eco152 eco152_equiv eco152_checks revision_a revision_a_bad functional layout eco_layout eco152_layout functional_equiv functional_checks functional_checks_bad views_bad}; do
+for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow early floorplan floorplan_bad equiv checks checks_bad probes probes_bad eco eco_equiv eco_checks eco_checks_bad eco152 eco152_equiv eco152_checks revision_a revision_a_bad functional functional_equiv reset layout eco_layout eco152_layout reset_equiv reset_checks functional_checks_bad views_bad}; do
     case $target in
         docs)          step docs make docs ;;
         docs_bad)      step docs_bad make docs-bad ;;
@@ -57,7 +57,9 @@ for target in ${CI_STEPS:-docs docs_bad lanes lanes_bad function xcheck flow ear
         revision_a_bad) step revision_a_bad make check-revision-a-bad ;;
         functional)    step functional make functional ;;
         functional_equiv) step functional_equiv make -k equiv-functional-base equiv-functional-eco148 equiv-functional-eco152 ;;
-        functional_checks) step functional_checks make -k checks-functional-base checks-functional-eco148 checks-functional-eco152 ;;
+        reset)         step reset make reset reset-synth ;;
+        reset_equiv)   step reset_equiv make -k equiv-reset-base equiv-reset-eco148 equiv-reset-eco152 ;;
+        reset_checks)  step reset_checks make -k checks-reset-base checks-reset-eco148 checks-reset-eco152 ;;
         functional_checks_bad) step functional_checks_bad make -k checks-functional-bad ;;
         views_bad)     step views_bad make handoff-correlate-bad ;;
         *)             echo "unknown CI step $target"; failed=$((failed + 1)) ;;

@@ -16,14 +16,16 @@ name = "shift"
 sdc = ["constraints/bdof_shift.sdc"]
 vars = { CLK_PERIOD_PS = "704.2" }
 
-# Revision B: the netlist of revision B's RTL from synthesis, and the base layout after its functional round
+# Revision C: the netlist of revision C's RTL from synthesis, and the base layout after its functional and reset
+# rounds
 [files]
-synth = "build/functional/synth/bdof.v"
-def = "build/functional/base/flow/results/asap7/bdof/functional/6_final.def"
-gds = "build/functional/base/flow/results/asap7/bdof/functional/6_final.gds"
+synth = "build/reset/synth/bdof.v"
+def = "build/reset/base/flow/results/asap7/bdof/reset/6_final.def"
+gds = "build/reset/base/flow/results/asap7/bdof/reset/6_final.gds"
 
 # Pins and outline stay those of the signed-off base of revision A, and the clock tree keeps its structure. The
-# functional round adds revision B's logic, so the logic is not kept, and its flops are new sinks of the tree.
+# functional and reset rounds add revisions B's and C's logic, so the logic is not kept, and their flops are new
+# sinks of the tree.
 [frozen]
 start = "build/bdof/flow/results/asap7/bdof/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
@@ -51,5 +53,6 @@ except = ["u_csr.reinterp[0]$_SDFF_PP0_", "u_csr.reinterp[1]$_SDFF_PP0_", "u_csr
           "u_output.reinterp_count_q[0]$_SDFFE_PP0P_", "u_output.reinterp_count_q[1]$_SDFFE_PP0P_",
           "u_output.reinterp_count_q[2]$_SDFFE_PP0P_", "u_output.reinterp_count_q[3]$_SDFFE_PP0P_",
           "u_output.reinterp_count_q[4]$_SDFFE_PP0P_",
-          "u_output.row_started_q$_SDFF_PP0_"]
-reason = "revision B's counter flops, added as sinks on existing leaf nets of their units' clock branches by the functional round; logic is not kept because the round adds the counter's logic"
+          "u_output.row_started_q$_SDFF_PP0_",
+          "u_rst_core_csr.meta$_DFF_PN0_", "u_rst_core_csr.held_n$_DFF_PN0_"]
+reason = "revision B's counter flops, added as sinks on existing leaf nets of their units' clock branches by the functional round, and revision C's synchronizer of rst_n on csr_clk, added as two sinks on the leaf net of csr_rst_n's synchronizer by the reset round; logic is not kept because the round adds the counter's logic"

@@ -20,15 +20,16 @@ vars = { CLK_PERIOD_PS = "657.9" }
 figure = "period_ns"
 max = 0.6579
 
-# Revision B: the netlist of revision B's RTL from synthesis, and eco152's layout after its functional round
+# Revision C: the netlist of revision C's RTL from synthesis, and eco152's layout after its functional and reset
+# rounds
 [files]
-synth = "build/functional/synth/bdof.v"
-def = "build/functional/eco152/flow/results/asap7/bdof/functional/6_final.def"
-gds = "build/functional/eco152/flow/results/asap7/bdof/functional/6_final.gds"
+synth = "build/reset/synth/bdof.v"
+def = "build/reset/eco152/flow/results/asap7/bdof/reset/6_final.def"
+gds = "build/reset/eco152/flow/results/asap7/bdof/reset/6_final.gds"
 
 # Pins and outline stay those of the signed-off base of revision A, and the clock tree keeps its structure.
-# The timing rounds resize, swap and add cells and the functional round adds revision B's logic, so the
-# logic is not kept, and placement and wiring are free.
+# The timing rounds resize, swap and add cells and the functional and reset rounds add revisions B's and C's
+# logic, so the logic is not kept, and placement and wiring are free.
 [frozen]
 start = "build/bdof/flow/results/asap7/bdof/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
@@ -62,5 +63,6 @@ except = ["clkbuf_leaf_3__016553_", "clkbuf_leaf_6__016557_", "clkbuf_leaf_7__01
           "u_output.reinterp_count_q[0]$_SDFFE_PP0P_", "u_output.reinterp_count_q[1]$_SDFFE_PP0P_",
           "u_output.reinterp_count_q[2]$_SDFFE_PP0P_", "u_output.reinterp_count_q[3]$_SDFFE_PP0P_",
           "u_output.reinterp_count_q[4]$_SDFFE_PP0P_",
-          "u_output.row_started_q$_SDFF_PP0_"]
-reason = "leaf buffers of the clock tree resized for useful skew by the timing rounds, in place, with the same inputs and sinks, and revision B's counter flops, added as sinks on existing leaf nets of their units' clock branches by the functional round"
+          "u_output.row_started_q$_SDFF_PP0_",
+          "u_rst_core_csr.meta$_DFF_PN0_", "u_rst_core_csr.held_n$_DFF_PN0_"]
+reason = "leaf buffers of the clock tree resized for useful skew by the timing rounds, in place, with the same inputs and sinks, and revision B's counter flops, added as sinks on existing leaf nets of their units' clock branches by the functional round, and revision C's synchronizer of rst_n on csr_clk, added as two sinks on the leaf net of csr_rst_n's synchronizer by the reset round"
