@@ -108,6 +108,13 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $sc
 # left out by the hold exceptions between the two clocks above, as for every crossing.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks csr_clk] -to $scan_en_clk_ends
 
+# Resets across the clocks
+# In test mode rst_n reaches the register bridge's csr_clk flops through its synchronizer's bypass, and csr_rst_n
+# the first stage of the request synchronizer on clk. The tester holds each reset steady for a shift period
+# around a change, so these pairings need only settle within one shift period, as for the scan enable.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks csr_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_clocks clk]
+
 # Reset synchronizers in test mode
 # In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops
 # drive nothing that is used, so the removal check of their clear pins guards no function in this mode.

@@ -36,9 +36,10 @@ reason = "read data stays in read_hold from the access until the next request, a
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.meta", "u_rst_core.held_n", "u_rst_port.meta", "u_rst_port.held_n"]
+to = ["u_rst_core.meta", "u_rst_core.held_n", "u_rst_port.meta", "u_rst_port.held_n", "u_rst_core_csr.meta",
+      "u_rst_core_csr.held_n"]
 modes = ["func"]
-reason = "decode pipe reset, asynchronous assertion, released by the core and port reset synchronizers"
+reason = "decode pipe reset, asynchronous assertion, released by the core and port reset synchronizers on clk, the port copy taking the core copy's release, and by the register bridge's synchronizer on csr_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -53,6 +54,37 @@ from = ["csr_rst_n"]
 to = ["u_rst_csr.meta", "u_rst_csr.held_n"]
 modes = ["func"]
 reason = "register port reset, asynchronous assertion, released by its synchronizer on csr_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_csr.held_n", "u_rst_core_csr.held_n"]
+to = ["u_csr_bridge.u_request_sync.meta"]
+modes = ["func"]
+reason = "both synchronized resets of the register bridge's csr_clk half clear the request level at the first stage of its synchronizer into clk, from their assertion"
+
+# Resets in test mode
+# Each synchronized reset follows its pin there, so rst_n reaches the register bridge's csr_clk flops and csr_rst_n
+# the first stage of its request synchronizer on clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core_csr.meta", "u_rst_core_csr.held_n"]
+modes = ["shift"]
+reason = "decode pipe reset into its synchronizer on csr_clk, asynchronous assertion"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_csr_bridge.request"]
+modes = ["shift"]
+reason = "rst_n clears the request level through its synchronizer's test-mode bypass; the tester holds each reset steady for a shift period around a change"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_csr_bridge.u_request_sync.meta"]
+modes = ["shift"]
+reason = "register port reset, through its synchronizer's test-mode bypass, clears the request level at the first stage of its synchronizer into clk"
 
 # Netlist structure
 [[allow]]
