@@ -271,7 +271,7 @@ Resets
 ------
 
 All three resets are active low and asynchronous at the pins. Each is
-released through a two-stage synchronizer inside the block, so the chip may
+released through two-stage synchronizers inside the block, so the chip may
 assert and release them at any time and only has to deliver a clean level
 without glitches. The interface specification (Resets) gives each reset's
 minimum length, in edges of its own clock, and what it clears and keeps. At
@@ -281,7 +281,8 @@ the three grades' periods the minimum lengths come to the following.
 reset          clock     base         ``eco148``   ``eco152``   clears, in short
 =============  ========  ===========  ===========  ===========  ==========================================
 ``rst_n``      clk       2.82 ns      2.70 ns      2.63 ns      the decode pipe from command queue to
-                                                                output buffer, and the core's registers
+                                                                output buffer, the core's registers and
+                                                                the register bridge's request
 ``csr_rst_n``  csr_clk   40 ns        40 ns        40 ns        the ``csr_clk`` half of the register bridge
 ``pt_rst_n``   clk       2.82 ns      2.70 ns      2.63 ns      the pass-through's valid bits
 =============  ========  ===========  ===========  ===========  ==========================================

@@ -197,8 +197,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. While a reset is asserted, and until its
-synchronizer releases, the logic behind it is held in reset.
+synchronizer on the clock of the logic behind it. ``rst_n`` has one on
+``csr_clk`` as well, for the request level of the register bridge. While a
+reset is asserted, and until its synchronizers release, the logic behind it is
+held in reset.
 
 =============  =========  ===========================================  ===================
 reset          minimum    clears                                       keeps
@@ -206,24 +208,32 @@ reset          minimum    clears                                       keeps
 ``rst_n``      4 clk      command queue, tile buffers' state,          pass-through,
                           correlation, solver, output stage, output    register read-data
                           buffer, registers LAMBDA, THRESH, BLOCKS,    holding register,
-                          SCRATCH, REINTERP, the core half of the      the csr_clk half
-                          register bridge                              of the bridge
+                          SCRATCH, REINTERP, the core half of the      the rest of the
+                          register bridge, the request level of its    csr_clk half of
+                          csr_clk half                                 the bridge
 ``csr_rst_n``  4 csr_clk  the csr_clk half of the register bridge      all else
 ``pt_rst_n``   4 clk      the pass-through's valid bits                its data registers,
                                                                        all else
 =============  =========  ===========================================  ===================
 
-The ports behind a reset behave as follows, from the assertion of the reset
-until two ``clk`` (or ``csr_clk``) edges after it is released:
+The minimum length of ``rst_n`` also covers the request level on ``csr_clk``,
+which is masked from the assertion of ``rst_n`` and held in reset until two
+``csr_clk`` edges after the release.
+
+The ports behind a reset behave as follows, from the assertion of the reset:
 
 * ``rst_n``: ``cmd_ready``, the four ``fetch_*_ready`` and ``out_valid`` are
-  low. A tile cut by the reset is dropped, and the fetch starts the next tile
-  from its first beat. Blocks in flight are lost, and the first command after
-  the reset starts block 0 again. ``rst_n`` does not force ``reg_ack``. An access that the core
+  low until at least four ``clk`` edges after the release, so no handshake
+  completes while the logic behind a port is still in reset. A tile cut by the
+  reset is dropped, and the fetch starts the next tile from its first beat.
+  Blocks in flight are lost, and the first command after the reset starts
+  block 0 again. ``rst_n`` does not force ``reg_ack``. An access that the core
   has performed goes on as the table in Register access and resets gives, and
   any other waits until the core leaves reset.
-* ``csr_rst_n``: ``reg_ack`` is low, and the access in progress is dropped.
-* ``pt_rst_n``: ``pt_out_valid`` is low.
+* ``csr_rst_n``: ``reg_ack`` is low until at least two ``csr_clk`` edges after
+  the release, and the access in progress is dropped.
+* ``pt_rst_n``: ``pt_out_valid`` is low until at least two ``clk`` edges after
+  the release.
 
 With ``test_mode`` high, each synchronized reset follows its pin directly:
 the logic behind it is in reset exactly while the pin is low, and the ready
@@ -254,8 +264,12 @@ phase  ``rst_n`` alone                              ``csr_rst_n`` alone
 4      completes                                    ``reg_ack`` falls; the access is complete
 =====  ===========================================  ===========================================
 
-With both resets asserted together in phase 1 or 2, no acknowledge is given,
-and a write can land once after the core leaves reset.
+With both resets asserted together in phase 1 or 2, no acknowledge is given
+and the access is dropped. No write lands after the core leaves reset, and one
+that the core performed before the resets is cleared by ``rst_n`` with its
+register. After the power-up resets, in any order and overlap and with
+``reg_req`` low, every register reads its reset value, because no access that
+the host did not raise reaches the core.
 
 After ``csr_rst_n`` the block waits until the ``clk`` half has withdrawn any
 old acknowledge before it serves the next request, so an access in the first

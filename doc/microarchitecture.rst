@@ -22,7 +22,10 @@ Shared rules
 * The ready and valid outputs of the core's ports (``cmd_ready``,
   ``fetch_*_ready``, ``out_valid``) are gated by ``port_rst_n``, a second
   synchronized copy of ``rst_n`` (``u_rst_port``) that drives only those
-  gates, so that the core's wide reset tree stays off the port paths.
+  gates, so that the core's wide reset tree stays off the port paths. Its
+  first stage takes the second stage of the core copy (``u_rst_core``)
+  instead of a constant, so the gates release two ``clk`` edges after the
+  core and no port takes a transfer while the logic behind it is in reset.
 * Every macro read is registered inside ``bdof_sram_64x64``. Read data appear
   two cycles after the cycle in which ``ren`` and ``raddr`` are driven, and
   hold until the next read.
@@ -205,18 +208,21 @@ bdof_csr and bdof_csr_bridge
 
 The bridge's ``csr_clk`` half captures a request, latches its contents, raises
 a request level towards ``clk``, waits for the acknowledge level, withdraws
-the request level, captures the read data one cycle later (after a core reset
-the ``clk`` half may repeat the access until it sees the request fall, so the
-holding register is only stable then), raises ``reg_ack``, and drops
-``reg_ack`` once ``reg_req`` is low and the acknowledge level has fallen. The
-``clk`` half, on the rising request level, performs the access for one cycle
-(``acc_valid``, ``acc_we``, ``acc_addr[7:0]``, ``acc_wdata[31:0]``), stores
-``acc_rdata[31:0]`` (combinational from ``bdof_csr``) in the read-data holding
-register and raises the acknowledge level, and drops the acknowledge level
-once the request level is low. Levels cross through ``bdof_sync``; the latched
-contents and the holding register cross as buses held stable by the handshake.
-The bridge takes ``clk``, ``core_rst_n``, ``csr_clk``, ``csr_rst_n`` (both
-synchronized) and ``scan_en``.
+the request level, captures the read data one cycle later, raises
+``reg_ack``, and drops ``reg_ack`` once ``reg_req`` is low and the acknowledge
+level has fallen. The ``clk`` half, on the rising request level, performs the
+access for one cycle (``acc_valid``, ``acc_we``, ``acc_addr[7:0]``,
+``acc_wdata[31:0]``), stores ``acc_rdata[31:0]`` (combinational from
+``bdof_csr``) in the read-data holding register and raises the acknowledge
+level, and drops the acknowledge level once the request level is low. Levels
+cross through ``bdof_sync``; the latched contents and the holding register
+cross as buses held stable by the handshake. The bridge takes ``clk``,
+``core_rst_n``, ``csr_clk``, ``csr_rst_n``, ``rst_n`` synchronized on
+``csr_clk`` (``u_rst_core_csr``), all three synchronized, and ``scan_en``.
+Either reset on ``csr_clk`` clears the request level and masks it towards
+``clk`` from its assertion, before any ``csr_clk`` edge. After ``rst_n``, a
+request that the host still holds is raised again once the synchronizer
+releases.
 
 ``bdof_csr`` holds the registers. Inputs ``cmd_accept`` and ``block_sent``
 (which also keep the in-flight count for STATUS); outputs ``csr_lambda``,

@@ -298,10 +298,15 @@ There are three resets, ``rst_n`` and ``pt_rst_n`` on ``clk`` and
 command source, the fetch and reconstruction share, so tile transfers restart
 at a tile boundary after it. The pass-through has its own reset so that a core
 reset never drops coefficient beats, which belong to another unit. Each reset
-is asserted asynchronously and released through its own ``bdof_reset_sync``.
-Every logic flop uses a synchronous reset from that output. ASAP7 has no scan
-flop with an asynchronous reset, and this way every logic flop can become a
-mux-D scan flop.
+is asserted asynchronously and released through a ``bdof_reset_sync``, five in
+all. ``rst_n`` has three. The core copy (``u_rst_core``) resets the core, the
+port copy (``u_rst_port``) gates only ``cmd_ready``, the four
+``fetch_*_ready`` and ``out_valid``, and a copy on ``csr_clk``
+(``u_rst_core_csr``) clears the register bridge's request level.
+``csr_rst_n`` (``u_rst_csr``) and ``pt_rst_n`` (``u_rst_pt``) have one each.
+Every logic flop uses a synchronous reset from its synchronizer's output.
+ASAP7 has no scan flop with an asynchronous reset, and this way every logic
+flop can become a mux-D scan flop.
 
 While a synchronized reset is asserted it forces every clock gate of its
 domain open, so the clearing edges reach the gated flops. Synchronizers,
@@ -315,13 +320,19 @@ at once, but it reaches the flops and the clock-gate enables through a
 buffered net that may be late for the first edge. The gate latches are open
 by the low phase after that edge, so the second edge is the first that is
 sure to clear every flop of the domain, synchronizer stages included. The
-other two edges are margin.
+other two edges are margin. The copy of ``rst_n`` on ``csr_clk`` needs no
+``csr_clk`` edge within the pulse, because it masks the request level from the
+assertion and holds it in reset until two ``csr_clk`` edges after the release.
 
 The release also passes through the synchronizer, which lets go after the
 second or third rising edge, depending on where the release falls against the
 first. The flops load from the edge after that, the third or the fourth, so a
 pass-through beat may first be sampled at the fourth rising edge after
-``pt_rst_n`` is released (interface specification, Resets).
+``pt_rst_n`` is released (interface specification, Resets). The port copy of
+``rst_n`` lets go two edges after the core copy, because its first stage takes
+the core copy's second stage. The readies and ``out_valid`` behind ``rst_n``
+therefore stay low for at least four edges after the release, and no
+handshake completes while the logic behind a port is still in reset.
 
 Clock gating
 ~~~~~~~~~~~~
