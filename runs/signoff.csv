@@ -5,8 +5,8 @@ bdof,block_rate,256
 bdof,cell_area_um2,14278.7
 bdof,core_area_um2,27688
 bdof,die_area_um2,29219.9
-bdof,excepted_endpoints,46749
-bdof,exceptions,16
+bdof,excepted_endpoints,46767
+bdof,exceptions,18
 bdof,hold_slack_ns,0.00478
 bdof,max_delays_ns,10.7042
 bdof,period_ns,0.7042
@@ -21,8 +21,8 @@ bdof_eco148,block_rate,256
 bdof_eco148,cell_area_um2,14280.6
 bdof_eco148,core_area_um2,27688
 bdof_eco148,die_area_um2,29219.9
-bdof_eco148,excepted_endpoints,46749
-bdof_eco148,exceptions,16
+bdof_eco148,excepted_endpoints,46767
+bdof_eco148,exceptions,18
 bdof_eco148,hold_slack_ns,0.004707
 bdof_eco148,max_delays_ns,10.6757
 bdof_eco148,period_ns,0.6757
@@ -37,8 +37,8 @@ bdof_eco152,block_rate,256
 bdof_eco152,cell_area_um2,14290.7
 bdof_eco152,core_area_um2,27688
 bdof_eco152,die_area_um2,29219.9
-bdof_eco152,excepted_endpoints,46749
-bdof_eco152,exceptions,16
+bdof_eco152,excepted_endpoints,46767
+bdof_eco152,exceptions,18
 bdof_eco152,hold_slack_ns,0.002964
 bdof_eco152,max_delays_ns,10.6579
 bdof_eco152,period_ns,0.6579
