@@ -11,40 +11,38 @@ page gives what the chip needs beyond the hand-off views (GDS, LEF, Liberty,
 netlist, SPEF and SDC). The ports and their protocols are specified in the
 interface specification.
 
-The delivered netlist is revision B. It differs from revision A, the RTL of
-release 1.2, in one register: REINTERP at address 0x07, which counts the
-re-interpolated subblocks (see Register port). We deliver it in three grades
-with the same outline, pins, power grid and macro placement. The base grade
-runs ``clk`` at 1.42 GHz (704.2 ps). ``eco148`` runs it at 1.48 GHz
-(675.7 ps) and is made by timing ECO on the routed base, and ``eco152`` runs
-it at 1.52 GHz (657.9 ps) after further timing ECO rounds on ``eco148``'s
-layout. Revision B's 58 flops and their logic were then laid on each grade's
-signed-off layout as a functional ECO round (runs/functional-1.rst), so every
-grade keeps its released layout apart from those cells and their repair.
+The delivered netlist is revision C. It differs from revision A, the RTL of
+release 1.2, in one register, REINTERP at address 0x07, which counts the
+re-interpolated subblocks (see Register port), and in its reset handling
+between the ports, the register bridge and the core (see Resets). Revision B,
+which release 1.3 delivered, has the register but not the reset changes. We
+deliver it in three grades with the same outline, pins, power grid and macro
+placement. The base grade runs ``clk`` at 1.42 GHz (704.2 ps). ``eco148``
+runs it at 1.48 GHz (675.7 ps) and is made by timing ECO on the routed base,
+and ``eco152`` runs it at 1.52 GHz (657.9 ps) after further timing ECO rounds
+on ``eco148``'s layout. Revision B's 58 flops and their logic were then laid
+on each grade's signed-off layout as a functional ECO round
+(runs/functional-1.rst), and revision C's seven cells on top of that as a
+second one, the reset round. Every grade therefore keeps its released layout
+apart from those cells and their repair.
 
-Unless a table says otherwise, the figures below come from run signoff-4, the
-whole sign-off of each grade on the layouts and testbench of commit 59d1c6d,
-and from that run's timing reports. It gave SIGNOFF PASS on all three grades
-with 29 checks each, without the release bars. The figures of the hand-off
-views come from run handoff-4, the views of revision B built from the same
-layouts (runs/handoff-3.rst). Figures marked as our own come from the
-project's checks of the functional round (checks-functional), which include
-a clock report and a scan shift simulation of each grade. Release 1.2
-(runs/release-1.2.rst) delivered revision A on the same grades, and its
-figures appear here only where they explain a change. Release 1.3
-(runs/release-1.3.rst), one ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone of commit 286fd45, signed off the three grades again with the
-release bars; every sign-off figure came out equal to signoff-4's, and every
-hand-off view but the GDS, whose headers carry the date, equal to
-handoff-4's.
+Unless a table says otherwise, the figures below come from run release-1.4,
+the whole sign-off of the three grades with the release bars from a clean
+clone, and from that run's timing reports. The same run builds the hand-off
+views and times them against sign-off, records the shift-mode slack of
+``scan_en``, and runs the project's own checks of each grade's final layout,
+which include a clock report and a scan shift simulation. Figures marked as
+our own come from those checks. Release 1.2 (runs/release-1.2.rst) delivered
+revision A on the same grades and release 1.3 (runs/release-1.3.rst) revision
+B, and their figures appear here only where they explain a change.
 
 Pins
 ----
 
 Pins sit on all four edges, grouped by interface. Positions are measured on
 the base layout (commit 6ba1446) from the die's south-west corner, along the
-edge. Every grade and both revisions have the same pins (sign-off's frozen
-check in signoff-4). The order of the pins within a group is in the LEF view.
+edge. Every grade and revision has the same pins (sign-off's frozen check in
+release-1.4). The order of the pins within a group is in the LEF view.
 
 =====  =======  ======  ========================================  ======  ==================
 edge   layers   pins    ports                                     count   position (um)
@@ -104,21 +102,24 @@ largest distance of a functional port register from the mean (2,131 on
 corner   ``clk``    ``clk``           csr_clk    csr_clk           port skew    port skew
          mean (ps)  spread (ps)       mean (ps)  spread (ps)       clk (ps)     csr_clk (ps)
 =======  =========  ================  =========  ================  ===========  ===========
-SS       250.0      242.3 to 260.4    64.6       64.2 to 65.1      6.2          0.4
-TT       183.7      176.1 to 194.3    48.0       47.4 to 48.5      5.7          0.5
-FF       147.1      137.6 to 157.3    38.5       37.9 to 39.1      6.2          0.6
+SS       250.0      242.3 to 260.4    64.7       64.2 to 65.5      6.2          0.7
+TT       183.7      176.1 to 194.3    48.0       47.4 to 48.7      5.7          0.7
+FF       147.1      137.6 to 157.4    38.6       37.9 to 39.3      6.2          0.7
 =======  =========  ================  =========  ================  ===========  ===========
 
-The arrivals cover the 15,244 register clock pins on ``clk`` and the 81 on
-``csr_clk``. Revision A had 15,186 on ``clk``. Revision B's 58 flops hang on
-existing leaf nets of their units' branches, and no clock buffer was added
-for them. The register block's leaves took 32 of them and now arrive latest,
-which moved the end of the spread at SS from 257.6 ps in release 1.2 to
-260.4 ps. The register files hang on a branch of their own ahead of the
-registers and are not part of the spread. Our own clock report, which reads
-late arrivals without derates, puts their latest clock pin 57.0 ps ahead of
-the registers' mean at SS and finds a register skew of 21.3 ps there (the
-limit is 5% of the period).
+The arrivals cover the 15,244 register clock pins on ``clk`` and the 83 on
+``csr_clk``. Revision B's 58 flops hang on existing leaf nets of their units'
+branches, and the register block's leaves, which took 32 of them, arrive
+latest on ``clk``. Revision C adds the two flops of ``rst_n``'s synchronizer
+on ``csr_clk`` (``u_rst_core_csr``) to the leaf net of ``csr_rst_n``'s
+synchronizer. That leaf arrives latest on ``csr_clk``, and ``u_rst_csr``'s
+second stage on it, which gates ``reg_ack``, is the port register furthest
+from the mean. No clock buffer was added for either revision. The register
+files hang on a branch of their own ahead of the registers and are not part
+of the spread. Our own clock report, which reads late arrivals without
+derates, puts their latest clock pin 57.0 ps ahead of the registers' mean at
+SS and finds a register skew of 21.3 ps there (the limit is 5% of the
+period).
 
 Shift mode uses the same tree with the same arrivals. In shift mode every scan
 flop is a port register, so the port skew on ``clk`` is the largest distance
@@ -143,28 +144,31 @@ input transition and the output load as table indexes, so the chip's own
 drivers and loads apply.
 
 The hold slack of the first pass-through stage depends on that driver. With
-the BUFx2, sign-off gives +17.1 ps at FF in the base and +16.7 ps in
-``eco148`` and ``eco152`` (``pt_in_data[360]``, and ``[124]`` in
-``eco152``). The sessions that write the Liberty views of handoff-4 have no
-driver, so the inputs switch in zero time. Their worst hold is -1.2 ps at SS
-in the base, -1.1 ps in ``eco148`` and +0.04 ps in ``eco152``, and at least
-+3.0 ps at TT and FF in every grade. Their logs give no pin, but in revision
-A's views the worst hold without a driver lay at the first pass-through stage
-(runs/handoff-1.rst). A chip that drives these pins with a faster edge than
-a BUFx2 through its wire must add that hold on its side.
+the BUFx2, sign-off gives +16.9 ps at FF in the base, +16.6 ps in ``eco148``
+and +17.0 ps in ``eco152`` (``pt_in_data[360]``, and ``[124]`` in
+``eco152``). The sessions that write the Liberty views have no driver, so the
+inputs switch in zero time. Their worst hold is -1.18 ps at SS in the base,
+-1.05 ps in ``eco148`` and +0.04 ps in ``eco152``, and at least +3.0 ps at TT
+and FF in every grade. Their logs give no pin, but in revision A's views the
+worst hold without a driver lay at the first pass-through stage
+(runs/handoff-1.rst). A chip that drives these pins with a faster edge than a
+BUFx2 through its wire must add that hold on its side.
 
 The SPEF views are extracted as sign-off extracts them, from the DEF with
 sign-off's rules and settings. Each grade's file is the same as the SS file of
-signoff-4 byte for byte but for the time stamp, and the one extraction serves
+its sign-off run byte for byte but for the date, and the one extraction serves
 all three corners. Timed with the netlist and SDC views in OpenROAD, each mode
-at each corner, the views give sign-off's worst setup and hold within 1 ps on
-every grade, and no difference had to be listed with a cause (handoff-4
-against signoff-4). The register paths agree to the thousandth of a ps. The
-largest difference, +0.58 ps of setup at TT in ``eco148``, is on the port path
-from ``pt_in_valid`` into the pass-through's clock gate, whose input delay
-counts from a reference register that the SDC views choose once for all three
-corners. The Liberty views are written from the same parasitics and carry the
-port timing, not the inner register paths.
+at each corner, the views give sign-off's worst setup and hold to the
+thousandth of a ps wherever the worst path starts at a register. Where it
+starts at a port, they differ by up to 0.25 ps in the base and ``eco152``.
+The largest differences lie on the path from ``pt_in_valid`` into the
+pass-through's clock gate, whose input delay counts from a reference register
+that the SDC views choose once for all three corners. In ``eco148`` that path
+has 1.68 ps less setup slack at TT in the views than in sign-off (+110.99
+against +112.67 ps). This is over the 1 ps that our comparison allows, so
+that comparison failed on ``eco148``, but the views are the pessimistic side.
+The Liberty views are written from the same parasitics and carry the port
+timing, not the inner register paths.
 
 ==================================  =========  =====  ==========  ==========  ==========
 ports                               clock      share  base        ``eco148``  ``eco152``
@@ -190,52 +194,56 @@ and its paths into the other clock's flops are bound by one shift period
 ``rst_n`` and ``csr_rst_n`` have no budget in functional mode. They are bound
 only by a maximum delay of one ``clk`` period from the pin to their
 synchronizers, and hold is not checked on them. In shift the tester drives all
-three resets like any other input.
+three resets like any other input. Since each synchronized reset then follows
+its pin, ``rst_n`` also reaches the register bridge's ``csr_clk`` flops and
+``csr_rst_n`` the first stage of the request synchronizer on ``clk``. These
+two pairings are bound by one shift period (10 ns) with no hold check, so the
+tester must hold each reset steady for a whole shift period around a change.
+With them the two modes' constraints hold 18 timing exceptions, each with its
+reason.
 
 The block fixes the hold of its own inputs against a minimum input delay of
 0. Its outputs are checked with a minimum output delay of 0 too, so a
 neighbour whose input register needs more hold than its wire gives must fix
 that on its side. The worst slack at each interface, over its inputs and
-outputs, was as follows in functional mode (signoff-4, each grade at its own
-period).
+outputs, was as follows in functional mode (release-1.4, each grade at its
+own period).
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 ports                       setup, SS   setup, SS   setup, SS   hold, FF    hold, FF    hold, FF
                             base        ``eco148``  ``eco152``  base        ``eco148``  ``eco152``
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-``cmd_*``                   +54.0 ps    +37.3 ps    +25.7 ps    +14.4 ps    +13.6 ps    +14.2 ps
-``fetch_*``                 +54.5 ps    +38.3 ps    +25.8 ps    +15.4 ps    +14.9 ps    +15.5 ps
-``out_*``                   +54.4 ps    +38.1 ps    +26.4 ps    +16.3 ps    +15.7 ps    +15.7 ps
-``pt_in_*``, ``pt_out_*``   +45.9 ps    +32.5 ps    +22.9 ps    +17.1 ps    +16.7 ps    +16.7 ps
-``pt_rst_n``                +50.3 ps    +36.9 ps    +26.6 ps
-``reg_*``                   +4,943 ps   +4,939 ps   +4,940 ps   +9.3 ps     +9.5 ps     +10.0 ps
-``scan_in``, ``scan_out``   +145.3 ps   +129.0 ps   +115.9 ps   +11.3 ps    +13.7 ps    +14.0 ps
+``cmd_*``                   +54.0 ps    +37.1 ps    +25.8 ps    +14.1 ps    +13.3 ps    +14.5 ps
+``fetch_*``                 +54.5 ps    +38.1 ps    +26.0 ps    +15.1 ps    +14.6 ps    +15.8 ps
+``out_*``                   +54.4 ps    +37.6 ps    +26.6 ps    +16.0 ps    +15.5 ps    +16.0 ps
+``pt_in_*``, ``pt_out_*``   +45.9 ps    +32.0 ps    +23.0 ps    +16.9 ps    +16.6 ps    +17.0 ps
+``pt_rst_n``                +50.3 ps    +36.5 ps    +26.7 ps
+``reg_*``                   +4,922 ps   +4,911 ps   +4,905 ps   +9.4 ps     +9.6 ps     +10.1 ps
+``scan_in``, ``scan_out``   +145.2 ps   +128.6 ps   +116.0 ps   +10.6 ps    +13.3 ps    +13.6 ps
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 With ``scan_en`` held low, the scan row times only the chains' inputs and
 outputs at the core clock's budget (chain 15 at ``csr_clk``'s). In shift mode
 ``scan_en``'s paths keep over 5.2 ns of setup at every corner in each grade,
 and at least 9.3 ps of hold at FF, into the register bridge's scan flops
-(signoff-4's shift-mode reports). Our own record of those paths,
+(sign-off's shift-mode reports). Our own record of those paths,
 ``make scan-en-slack``, times the paths from ``scan_en`` in shift mode at
 every corner of each grade, with the parasitics that the grade's sign-off run
-extracted. On revision B (run scan-en-2, on the parasitics of signoff-4;
-release-1.3 gave the same figures to the tenth) it gives:
+extracted. In release-1.4 it gives:
 
 ======  =================================  =====================================  =======================
 grade   setup, worst, SS / TT / FF         setup across the clocks, SS / TT / FF  hold, SS / TT / FF
 ======  =================================  =====================================  =======================
-base    +5,285.9 / +5,423.2 / +5,472.9 ps  +5,551.4 / +5,691.8 / +5,755.4 ps      +18.7 / +14.9 / +9.3 ps
-eco148  +5,281.8 / +5,418.0 / +5,472.7 ps  +5,546.8 / +5,688.4 / +5,759.3 ps      +18.8 / +14.9 / +9.4 ps
-eco152  +5,271.7 / +5,411.3 / +5,473.0 ps  +5,534.4 / +5,680.5 / +5,755.6 ps      +19.3 / +14.9 / +9.7 ps
+base    +5,286.0 / +5,423.5 / +5,472.8 ps  +5,551.3 / +5,691.7 / +5,755.4 ps      +18.7 / +15.0 / +9.3 ps
+eco148  +5,281.4 / +5,417.8 / +5,472.9 ps  +5,546.3 / +5,688.1 / +5,759.2 ps      +19.3 / +15.2 / +9.6 ps
+eco152  +5,269.8 / +5,410.8 / +5,472.7 ps  +5,534.2 / +5,680.3 / +5,755.5 ps      +19.5 / +15.0 / +9.7 ps
 ======  =================================  =====================================  =======================
 
 The worst setup at SS and TT is ``scan_en`` into the register block's scan
-flop ``scratch[15]``, whose scan enable net now also drives 11 of revision
-B's counter flops (revision A's worst was +5,321.0 ps into the correlation
-array's clock gate, release-1.2). The worst hold is ``scan_en`` into the
-register bridge's scan flop ``acc_wdata[25]`` on ``csr_clk``, as in revision
-A; sign-off's shift-mode hold at SS reads the same 18.7 ps in the base.
+flop ``scratch[15]``, whose scan enable net also drives 11 of revision B's
+counter flops. The worst hold is ``scan_en`` into the register bridge's scan
+flop ``acc_wdata[25]`` on ``csr_clk``, and sign-off's shift-mode hold at SS
+reads the same 18.7 ps in the base.
 
 Coefficient pass-through
 ------------------------
@@ -282,7 +290,8 @@ reset          clock     base         ``eco148``   ``eco152``   clears, in short
 =============  ========  ===========  ===========  ===========  ==========================================
 ``rst_n``      clk       2.82 ns      2.70 ns      2.63 ns      the decode pipe from command queue to
                                                                 output buffer, the core's registers and
-                                                                the register bridge's request
+                                                                the register bridge's request on both
+                                                                clocks
 ``csr_rst_n``  csr_clk   40 ns        40 ns        40 ns        the ``csr_clk`` half of the register bridge
 ``pt_rst_n``   clk       2.82 ns      2.70 ns      2.63 ns      the pass-through's valid bits
 =============  ========  ===========  ===========  ===========  ==========================================
@@ -291,8 +300,17 @@ reset          clock     base         ``eco148``   ``eco152``   clears, in short
 source, the fetch and reconstruction together with the block, because the
 block drops a tile cut by the reset and expects the fetch to restart with the
 first beat of the next tile. The first command after the reset is block 0
-again. The three resets are independent, and the interface specification
-(Resets) gives what each port does while its reset is asserted.
+again. ``cmd_ready``, the four ``fetch_*_ready`` and ``out_valid`` stay low
+until at least four ``clk`` edges after the release of ``rst_n``, two edges
+after the core itself leaves reset, so no handshake completes while the
+logic behind a port is still in reset.
+
+``rst_n`` also has a synchronizer on ``csr_clk`` (``u_rst_core_csr``), which
+clears the register bridge's request level. It masks that level from the
+assertion of ``rst_n``, so it needs no ``csr_clk`` edge within the pulse,
+and the minimum length above covers it. The three resets are independent,
+and the interface specification (Resets) gives what each port does while its
+reset is asserted.
 
 Register port
 -------------
@@ -304,17 +322,19 @@ relation between the clocks, as long as ``csr_clk`` is the slower one (see
 Clocks). At 100 MHz an access takes 70 ns, counted as the interface
 specification (Register handshake) counts it. An access that the core has not
 performed waits while ``rst_n`` holds the core, so a host with a timeout must
-allow for the longest ``rst_n`` that the chip applies.
-``csr_rst_n`` drops an access in progress. What the host sees when either
-reset cuts an access is in the interface specification (Register access and
-resets).
+allow for the longest ``rst_n`` that the chip applies. ``csr_rst_n`` drops an
+access in progress. What the host sees when either reset cuts an access is in
+the interface specification (Register access and resets). After the power-up
+resets, in any order and overlap, every register reads its reset value as
+long as the host keeps ``reg_req`` low, because no request level that the
+bridge powers up with reaches the core.
 
-Revision B adds REINTERP at address 0x07, which counts the subblocks that took
+REINTERP at address 0x07, added in revision B, counts the subblocks that took
 the re-interpolation path in the blocks that BLOCKS has counted. Revision A
-read 0 at that address and ignored writes there, so software can tell the two
-netlists apart by writing 1 to 0x07 and reading it back. BLOCKS and REINTERP
-are two separate accesses, and a pair read or cleared while blocks complete
-can fall on either side of a completion. The pair is consistent only while
+read 0 at that address and ignored writes there, so software can tell it from
+the delivered netlist by writing 1 to 0x07 and reading it back. BLOCKS and
+REINTERP are two separate accesses, and a pair read or cleared while blocks
+complete can fall on either side of a completion. The pair is consistent only while
 STATUS shows idle. The interface specification (Registers, Concurrent
 updates) gives the register map and the outcome of each request that meets a
 completion.
@@ -324,7 +344,7 @@ Power and IR drop
 
 The figures are for the sustained workload run of the testbench at the slow
 corner (SS, 0.63 V, 100 C), with ``clk`` at each grade's period (704.2,
-675.7 and 657.9 ps) and ``csr_clk`` at 10 ns, from signoff-4.
+675.7 and 657.9 ps) and ``csr_clk`` at 10 ns, from release-1.4.
 The register files have a typical view only, so their power is the view's
 figure plus the 1.5 mW per macro that the specification's IR-drop target takes,
 and it is an estimate. The activity comes from a simulation without cell
@@ -376,18 +396,19 @@ M7, M6 and M5 carry straps at a pitch of 5.4 um, M5 also joins the register file
 bars, and M1 and M2 are the cell rails.
 
 Signals route on M2 to M7 and use M1 only inside the cells. No signal wire
-lies above M7. The routed wire of signoff-4 splits over the layers as follows.
+lies above M7. The routed wire of release-1.4 splits over the layers as
+follows.
 
 =====  ==========  ==========  ==========
 layer  base        ``eco148``  ``eco152``
 =====  ==========  ==========  ==========
-M2     106.9 mm    106.9 mm    107.4 mm
-M3     131.0 mm    131.2 mm    131.7 mm
+M2     106.9 mm    107.0 mm    107.4 mm
+M3     131.1 mm    131.2 mm    131.8 mm
 M4     153.7 mm    153.6 mm    154.0 mm
-M5     68.9 mm     69.0 mm     68.9 mm
-M6     120.8 mm    120.5 mm    119.8 mm
+M5     68.9 mm     69.0 mm     69.0 mm
+M6     120.8 mm    120.6 mm    119.9 mm
 M7     21.7 mm     21.6 mm     21.2 mm
-total  603.0 mm    602.9 mm    603.1 mm
+total  603.2 mm    603.0 mm    603.3 mm
 =====  ==========  ==========  ==========
 
 The block owns every layer from M1 to M9 over its whole area, so the chip's
@@ -407,8 +428,8 @@ the other clock's flops are only bound to settle within one shift period.
 The shift constraints time its paths into every scan flop and clock gate.
 
 Every grade has 16 chains of the same lengths, 15,313 scan flops in all, as
-its chain map and our own scan shift simulation show (checks-functional,
-1,300 bits through each chain, 16 passed on each grade).
+its chain map and our own scan shift simulation show (release-1.4, 1,300 bits
+through each chain, 16 passed on each grade).
 
 ==========================  ========  =======  =============
 chains                      clock     flops    polarity
@@ -423,10 +444,11 @@ chains                      clock     flops    polarity
 
 Revision B's flops went into chains 7, 10 and 12, each after a flop of its own
 unit (15 of the output buffer, 32 of the register block and 11 of the output
-stage). Note that chains 7 and 12 invert in revision B but did not in
-revision A, so the test patterns must be made for revision B. The reset and
-crossing synchronizers and the register files are not on the chains. The
-chain order is in each grade's netlist.
+stage). Revision C added no scan flop. Note that chains 7 and 12 invert in
+revisions B and C but did not in revision A, so the test patterns must be
+made for the delivered netlist. The five reset synchronizers (revision C's
+``u_rst_core_csr`` among them), the crossing synchronizers and the register
+files are not on the chains. The chain order is in each grade's netlist.
 
 Grades and revisions
 --------------------
@@ -439,66 +461,71 @@ incrementally. The RTL, macro placement, pins, power grid and outline are
 frozen, and the clock tree keeps its structure. Each timing round is proved
 equal to revision A's RTL.
 
-Revision B is then laid last on each grade as a functional round. Synthesis
-maps the new logic alone as a patch of 401 cells with 58 flops, which are
-placed in free sites beside the logic they connect to. Each new flop goes on
-an existing leaf net of its unit's clock branch and into a scan chain. Two
+Revision B is then laid on each grade as a functional round. Synthesis maps
+the new logic alone as a patch of 401 cells with 58 flops, which are placed
+in free sites beside the logic they connect to. Each new flop goes on an
+existing leaf net of its unit's clock branch and into a scan chain. Two
 repair rounds at the grade's period follow, one that buffers the count's long
 nets from the output buffer to the register block and one of sizes and
 flavours. The round moves no placed cell, apart from a few that legalization
-shifted after a resize. Each grade's final netlist is proved equal to revision
-B's RTL with ``scan_en`` held at 0, and signoff-4 signed it off with the same
-limits. All three grades therefore have the same outline, pins and supply pins
-and drop into the same slot, while the netlist, Liberty, SPEF, SDC and GDS
+shifted after a resize.
+
+Revision C is laid last, as the reset round, on the layout that the
+functional round left. It moves the D input of the port copy's first stage
+(``u_rst_port``) from its tie cell to the core copy's second stage, and adds
+seven cells: the two flops of ``u_rst_core_csr`` on the leaf net of
+``csr_rst_n``'s synchronizer, two inverters, the test-mode bypass, an AND2 on
+the request flop's D and an AND3 at the first stage of the request
+synchronizer. Legalization places them in free sites, and no repair round
+follows. Each grade's final netlist is proved equal to revision C's RTL with
+``scan_en`` held at 0, and release-1.4 signed it off with the same limits.
+All three grades therefore have the same outline, pins and supply pins and
+drop into the same slot, while the netlist, Liberty, SPEF, SDC and GDS
 differ.
 
-===============================  =================  =================  =================
-figure                           base               ``eco148``         ``eco152``
-===============================  =================  =================  =================
-``clk`` period                   704.2 ps           675.7 ps           657.9 ps
-sign-off                         PASS (signoff-4)   PASS (signoff-4)   PASS (signoff-4)
-setup slack, SS                  +12.2 ps           +4.8 ps            +4.3 ps
-hold slack, FF                   +4.8 ps            +4.7 ps            +3.0 ps
-``clk`` mean arrival, SS         250.0 ps           250.0 ps           250.4 ps
-``clk`` mean arrival, TT         183.7 ps           183.7 ps           184.0 ps
-``clk`` mean arrival, FF         147.1 ps           147.2 ps           147.3 ps
-``clk`` spread, SS               242.3 to 260.4 ps  242.4 to 260.3 ps  241.5 to 267.7 ps
-port skew ``clk``, SS/TT/FF      6.2/5.7/6.2 ps     6.1/5.7/6.2 ps     7.3/5.4/6.2 ps
-clock-pin slew, TT               37.5 ps            37.5 ps            50.6 ps
-SLVT share (own)                 25.9%              26.1%              26.8%
-instances changed from the base  433 (0.44%)        738 (0.76%)        1,767 (1.81%)
-===============================  =================  =================  =================
+===============================  ==================  ==================  ==================
+figure                           base                ``eco148``          ``eco152``
+===============================  ==================  ==================  ==================
+``clk`` period                   704.2 ps            675.7 ps            657.9 ps
+sign-off                         PASS (release-1.4)  PASS (release-1.4)  PASS (release-1.4)
+setup slack, SS                  +12.3 ps            +4.8 ps             +3.8 ps
+hold slack, FF                   +4.8 ps             +4.7 ps             +3.0 ps
+``clk`` mean arrival, SS         250.0 ps            250.0 ps            250.4 ps
+``clk`` mean arrival, TT         183.7 ps            183.7 ps            184.0 ps
+``clk`` mean arrival, FF         147.1 ps            147.2 ps            147.3 ps
+``clk`` spread, SS               242.3 to 260.4 ps   242.4 to 260.5 ps   241.5 to 267.7 ps
+port skew ``clk``, SS/TT/FF      6.2/5.7/6.2 ps      6.1/5.9/6.2 ps      7.3/5.4/6.2 ps
+clock-pin slew, TT               37.5 ps             37.5 ps             50.6 ps
+SLVT share (own)                 25.9%               26.1%               26.8%
+instances changed from the base  440 (0.45%)         745 (0.76%)         1,774 (1.82%)
+===============================  ==================  ==================  ==================
 
 The slack rows are functional mode. In shift mode the worst setup at SS is
-+31.7, +27.9 and +26.7 ps, on revision B's crossing from the register
++31.7, +27.6 and +26.3 ps, on revision B's crossing from the register
 bridge into REINTERP, which is bound by one core period. The last row counts
 every cell added, resized, swapped or moved from the signed-off base over all
-rounds of the grade, timing and functional, against the base's 97,692
+rounds of the grade (timing, functional and reset), against the base's 97,692
 standard cells. The specification allows 3%.
 
 The chip chooses a grade by the ``clk`` frequency that it runs: the base up to
 1.42 GHz, ``eco148`` up to 1.48 GHz for the 8K120 profile, and ``eco152`` up
 to 1.52 GHz. A faster grade draws more power, since it does the same work in
 less time (244.0 mW in ``eco152`` against 230.3 mW in the base), and it keeps
-less margin. The base has +12.2 ps of setup slack at SS and +4.8 ps of hold
-at FF, ``eco148`` +4.8 and +4.7 ps, and ``eco152`` +4.3 and +3.0 ps. So the
+less margin. The base has +12.3 ps of setup slack at SS and +4.8 ps of hold
+at FF, ``eco148`` +4.8 and +4.7 ps, and ``eco152`` +3.8 and +3.0 ps. So the
 chip should take the slowest grade that meets its clock. Each grade is signed
 off at its own period only. All views must come from the chosen grade of
-revision B, and the chip's constraints at the block's boundary must use its
+revision C, and the chip's constraints at the block's boundary must use its
 period, because the port budgets are shares of that period. Since the
 outline, the pins and the supply pins are the same, the choice can be made
 late without touching the floorplan or the chip's power grid.
 
-Revision B moved these margins. The base had +22.8 ps of setup and +8.2 ps of
-hold in release 1.2, and its worst setup path is now REINTERP's count from
-the output buffer to the register block. ``eco148`` had +2.2 ps and
-``eco152`` 0.02 ps, and both gained because the last repair round worked to
-a margin of 6 ps and so also took in their existing register paths under
-6 ps. ``eco152`` now keeps +4.3 ps at SS, on a path from the register bridge
-into REINTERP, under constraints that hold ``scan_en`` low in functional use.
-Its timing rounds before round 6 were made while functional timing still gave
-``scan_en`` a ``clk`` input budget, and that budget, not a register path,
-had kept it at 1.50 GHz in release 1.1. A chip whose test clocking needs
+The worst setup path at SS is REINTERP's count from the output buffer into
+the register block in the base, a path inside the correlation array in
+``eco148``, and the register bridge's acknowledge level into REINTERP in
+``eco152``. All three are timed under constraints that hold ``scan_en`` low
+in functional use. With a ``clk`` input budget on ``scan_en``, ``eco152``
+had stopped at 1.50 GHz (release 1.1). A chip whose test clocking needs
 ``scan_en`` to switch within a core cycle (an at-speed capture, which the
 specification does not have) can't use these constraints and would need a
 new layout.
@@ -510,99 +537,102 @@ file is an estimate.
 Known limitations
 -----------------
 
-The first of these misses its target, and the others are within theirs.
-Figures name their run; release-1.3 gave every sign-off figure of signoff-4
-again.
+The first of these misses a target of the specification, and the others are
+within the specification's targets. Figures come from run release-1.4 unless
+an item names another run.
 
 * **Re-interpolated subblocks are slow.** The output stage takes four times a
-  corrected subblock's time for a re-interpolated one, where the
-  specification asks for three, and a re-interpolation block takes 256 cycles
-  at four lanes (design plan, Motion store and output stage). This target is
-  missed.
+  corrected subblock's time for a re-interpolated one, where the specification
+  asks for three, and a re-interpolation block takes 256 cycles at four lanes
+  (design plan, Motion store and output stage). This target is missed.
 * **Thin margins in the faster grades.** ``eco148`` and ``eco152`` keep
-  +4.8 ps and +4.3 ps of setup at SS, and +4.7 ps and +3.0 ps of hold at FF on
-  scan paths (release-1.3). The limits hold both to a setup uncertainty of
-  21.1 ps, over 3% of their periods.
+  +4.8 ps and +3.8 ps of setup at SS, and +4.7 ps and +3.0 ps of hold at FF on
+  scan paths. The limits hold both to a setup uncertainty of 21.1 ps, over 3%
+  of their periods.
 * **Shift mode's worst path is revision B's crossing.** The register bridge's
   write flag and address into REINTERP, through the 32-bit adder of a write
-  that meets a completion and bound by one core period, keep
-  +31.7 ps at SS in the base, +27.9 ps in ``eco148`` and +26.7 ps in
-  ``eco152`` (release-1.3), where revision A kept +132 ps, +103 ps and +85 ps
-  (release-1.2).
+  that meets a completion and bound by one core period, keep +31.7 ps at SS in
+  the base, +27.6 ps in ``eco148`` and +26.3 ps in ``eco152``, where revision
+  A kept +132 ps, +103 ps and +85 ps (release-1.2).
 * **eco152's clock tree.** Twelve leaf buffers were resized for useful skew:
   the clock-pin slew at TT rose from 37.5 ps to 50.6 ps (limit 60 ps), and the
   registers' clock skew at SS is 31.5 ps against the own check's limit of
-  32.9 ps (release-1.3).
+  32.9 ps.
 * **SLVT share over the plan's figure for the base.** 25.9% (base), 26.1%
-  (``eco148``) and 26.8% (``eco152``) of standard cells are SLVT
-  (release-1.3), over the 24% that the plan set for the base; the cap of 32%
-  is met. The changes of ``eco148``'s and ``eco152``'s rounds that served only
-  ``scan_en``'s former functional paths (the register bridge's SLVT x4 scan
-  flops among them) were not taken back, and the functional round's third
-  repair swapped cells on existing paths under 6 ps as well.
+  (``eco148``) and 26.8% (``eco152``) of standard cells are SLVT, over the 24%
+  that the plan set for the base; the cap of 32% is met. The changes of
+  ``eco148``'s and ``eco152``'s rounds that served only ``scan_en``'s former
+  functional paths (the register bridge's SLVT x4 scan flops among them) were
+  not taken back, and the functional round's third repair swapped cells on
+  existing paths under 6 ps as well.
 * **Cells of the xp and x1p sizes.** The flow's keep-out list names them, as
-  the platform's does, to ease routing congestion. The delivered layouts
-  hold 2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells
-  of these sizes, counted by cell name in the final DEFs whose digests
-  release-1.3 gives, with fill cells left out; that is about 2.5% of the
-  98,118 placed cells. Most were not placed by the rounds: revision A's base
-  layout already holds 2,414. The synthesized netlist has none; the flow's
-  timing repair at the floorplan, which resized 38,450 cells, left 5,958,
-  and later repairs brought them to 2,414 by the clock tree. That repair did
-  not keep to the list, and why was not examined. ``eco148``'s timing round
-  added 12 net and ``eco152``'s rounds 11 more (2,426 and 2,437 in revision
-  A's layouts), and the functional round added 7, 14 and 23, among them one
-  HB1xp67 hold buffer in ``eco152``. What shows them acceptable on these
-  layouts: on every grade the router reported no violation, and sign-off's
-  routing check found 0 rule violations, 0 shorts and 0 open nets, its LVS
-  found 0 shorts and 0 open nets, and its DRC 0 violations (release-1.3).
-  Sign-off's DRC deck runs on 63 of the die's 312 windows, so not every one
-  of these cells was checked against the design rules, and the LVS traces
-  metal to the cells' pins without extracting devices. Sign-off has no rule
-  against the sizes themselves.
+  the platform's does, to ease routing congestion. The delivered layouts hold
+  2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells of these
+  sizes, counted by cell name in the final DEFs of release-1.4, with fill
+  cells left out; that is about 2.5% of the 98,125 placed cells. Most were not
+  placed by the rounds: revision A's base layout already holds 2,414. The
+  synthesized netlist has none; the flow's timing repair at the floorplan,
+  which resized 38,450 cells, left 5,958, and later repairs brought them to
+  2,414 by the clock tree. That repair did not keep to the list, and why was
+  not examined. ``eco148``'s timing round added 12 net and ``eco152``'s rounds
+  11 more (2,426 and 2,437 in revision A's layouts), the functional round
+  added 7, 14 and 23, among them one HB1xp67 hold buffer in ``eco152``, and
+  the reset round added none. What shows them acceptable on these layouts: on
+  every grade the router reported no violation, and sign-off's routing check
+  found 0 rule violations, 0 shorts and 0 open nets, its LVS found 0 shorts
+  and 0 open nets, and its DRC 0 violations. Sign-off's DRC deck runs on 63 of
+  the die's 312 windows, so not every one of these cells was checked against
+  the design rules, and the LVS traces metal to the cells' pins without
+  extracting devices. Sign-off has no rule against the sizes themselves.
 * **The revision A bad case ends undecided.** The equivalence of the base's
-  final netlist against revision A's RTL, the functional round's bad case,
-  ends INCONCLUSIVE (exit 2) rather than with a trace (release-1.3): the two
-  netlists differ only after a write to 0x07 or a counted block has crossed
-  the register bridge, deeper than the search reaches. The testbench on the
-  final netlists (sign-off's gatesim) shows the difference.
+  functional round netlist against revision A's RTL, that round's bad case,
+  ends INCONCLUSIVE (exit 2) rather than with a trace: the two netlists differ
+  only after a write to 0x07 or a counted block has crossed the register
+  bridge, deeper than the search reaches. The testbench on the final netlists
+  (sign-off's gatesim) shows the difference.
 * **The register files' clock branch.** It leads the registers by 57.0 ps at
-  its latest pin at SS, against about 60 ps planned (own clock report of
-  checks-functional in release-1.3; see Clocks).
+  its latest pin at SS, against about 60 ps planned (our own clock report; see
+  Clocks).
 * **Pass-through stages at the east end.** Both stages lie at the east end of
-  the band, not stage 1 at the west edge as planned, so each input bit
-  crosses the block before its first register (see Coefficient
-  pass-through; base layout as rebuilt in release-1.3).
+  the band, not stage 1 at the west edge as planned, so each input bit crosses
+  the block before its first register (see Coefficient pass-through; base
+  layout as rebuilt in release-1.4).
 * **No board driver in the views.** Timed without one, the views' worst hold
-  at SS is -1.19 ps in the base and -1.13 ps in ``eco148`` (+0.04 ps in
-  ``eco152``), at the pass-through inputs as far as revision A's views
-  showed (release-1.3, as handoff-4). A chip that drives them faster than a
-  BUFx2 must add that hold (see Port timing).
-* **Sign-off's shift-mode audit is slow.** It takes most of each sign-off
-  run: the checks that wait for it ended 53 minutes into the base's run of
-  signoff-4, and the base's and ``eco152``'s runs side by side took 44
-  minutes in release-1.3. The configurations triple sign-off's time-outs
+  at SS is -1.18 ps in the base and -1.05 ps in ``eco148`` (+0.04 ps in
+  ``eco152``), at the pass-through inputs as far as revision A's views showed.
+  A chip that drives them faster than a BUFx2 must add that hold (see Port
+  timing).
+* **eco148's views differ at TT.** Timed with the views, the port path from
+  ``pt_in_valid`` into the pass-through's clock gate has 1.68 ps less setup
+  slack at TT than sign-off gives, over the 1 ps that our comparison of the
+  views allows, so that comparison fails on ``eco148``. The views are the
+  pessimistic side (see Port timing).
+* **Sign-off's shift-mode audit is slow.** It takes most of each sign-off run:
+  the checks that wait for it ended 53 minutes into the base's run of
+  signoff-4, and the base's and ``eco152``'s runs side by side took 44 minutes
+  in release-1.3. The configurations triple sign-off's time-outs
   (``patience = 3``).
 * **Old round generators.** The ``eco152`` round generators before round 6
-  still repeat their preamble and their collection of late clock leaves.
-  They were not rewritten, since their change lists could not be generated
-  again from the same parasitics to show that nothing changed.
+  still repeat their preamble and their collection of late clock leaves. They
+  were not rewritten, since their change lists could not be generated again
+  from the same parasitics to show that nothing changed.
 * **The clock trunk's double-width rule has no effect.** The router keeps the
-  least width on M5 to M7, and the plan records the default width (Routing
-  and clock tree). Removing the statement was tried during release 1.1's
-  work: the same inputs then route to another base layout (DEF digest
-  3b247107... against d5525219..., 164,410 against 165,816 components), so it
-  stays, with the reason in the clock tree script. That trial has no record
-  of its own.
-* **Mutants and one-change cases.** A mutant of the correlation array's
-  window registers survives every run, because no input can show it. The
-  solver's clock-gate mutant is caught by the project's own gate check, not
-  by sign-off's benches. Several of REINTERP's one-change cases fail one run
-  only. The testbench page lists them; sign-off killed 96.7% of its mutants
-  in release-1.3.
-* **Compare points on random cycles.** 2,343 of 49,447 compare points of
-  sign-off's RTL check rest on random cycles rather than a proof, all in the
-  correlation array, as in release 1.2 (release-1.3); every new register is
-  proved.
+  least width on M5 to M7, and the plan records the default width (Routing and
+  clock tree). Removing the statement was tried during release 1.1's work: the
+  same inputs then route to another base layout (DEF digest 3b247107...
+  against d5525219..., 164,410 against 165,816 components), so it stays, with
+  the reason in the clock tree script. That trial has no record of its own.
+* **Mutants and one-change cases.** A mutant of the correlation array's window
+  registers survives every run, because no input can show it. The solver's
+  clock-gate mutant is caught by the project's own gate check, not by
+  sign-off's benches. On revision C's RTL a third survives (run reset-2). It
+  inverts the condition on which the register bridge latches an access's
+  address and data, which no host that keeps to the handshake can show.
+  Several of REINTERP's one-change cases fail one run only. The testbench page
+  lists them; sign-off killed 96.7% of its mutants in release-1.3.
+* **Compare points on random cycles.** 2,341 of 49,453 compare points of
+  sign-off's RTL check rest on random cycles rather than a proof, all of them
+  datapath registers: 1,538 in the output stage, 433 in the solver and 370 in
+  the correlation array. Every register of revisions B and C is proved.
 * **Typical-only register file views.** See above: every figure through a
   register file is an estimate.
