@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Each fault that could
 be shown with a failing case is listed below with its fix and the test or run
 that covers it. Rows 13 to 15 come from a second review of the fixed plan,
-and rows 16 to 21 from the review of netlist revision B, which adds the
-REINTERP counter as a functional ECO on the graded layouts. A
+rows 16 to 21 from the review of netlist revision B, which adds the
+REINTERP counter as a functional ECO on the graded layouts, and rows 22 and 23
+from two faults in revision B's reset handling, which revision C mends. A
 finding is serious where the plan as written would break the function, a
 target or a limit in ordinary use, and moderate where it does so only in a
 corner case or where a limit cannot be met by any design.
@@ -234,3 +235,29 @@ runs/.
        moved, so the register holds until the completion.
      - motion_store and random1 (``out_ready`` stalls that hold back the
        last beat, REINTERP read while it is held)
+   * - 22
+     - All three resets at power-up, or ``rst_n`` released before
+       ``csr_rst_n`` is asserted, with ``reg_req`` low. The bridge's request
+       level powered up high, and the clk half takes it through a synchronizer
+       that only the core reset clears, so after the core leaves reset it
+       performs a write with the address and data that the bridge never
+       resets (LAMBDA 0x9916 where 0x0040 is due).
+     - serious
+     - ``rst_n`` clears the request level through its own synchronizer on
+       ``csr_clk``, and both ``csr_clk`` resets mask the level into the
+       request synchronizer from their assertion. A request that the host
+       still holds is raised again after the release.
+     - reset probe, power-up request: case A in reset_min, case B in regs
+       (forced power-up state, fails on revision B)
+   * - 23
+     - ``rst_n`` released inside the first stages' window, so that the port
+       copy of its synchronizer lets go an edge before the core copy, with
+       ``cmd_valid`` and ``fetch_ref0_valid`` high. The readies, which reset
+       to 1, are open while the queue and the fill are still held in reset,
+       so the first command and beat are acknowledged and lost.
+     - serious
+     - The port copy's first stage takes the core copy's second stage, so
+       the ports release two edges after the core copy.
+     - reset probe, core reset skew in reset_core (core copy one edge late
+       at every release, fails on revision B); the bench's port window of
+       four edges after ``rst_n``
