@@ -111,9 +111,15 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks csr_clk] -to
 # Resets across the clocks
 # In test mode rst_n reaches the register bridge's csr_clk flops through its synchronizer's bypass, and csr_rst_n
 # the first stage of the request synchronizer on clk. The tester holds each reset steady for a shift period
-# around a change, so these pairings need only settle within one shift period, as for the scan enable.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks csr_clk]
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_clocks clk]
+# around a change, so these pairings need only settle within one shift period, as for the scan enable. Revision
+# A's layouts, which the build and its early checks still time, have neither path, so the bounds stand only
+# where rst_n's synchronizer on csr_clk does.
+if {[llength [get_cells -quiet {u_rst_core_csr.*}]] > 0} {
+    # rst_n into the csr_clk flops, one shift period
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks csr_clk]
+    # csr_rst_n into the request synchronizer on clk, one shift period
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_clocks clk]
+}
 
 # Reset synchronizers in test mode
 # In test mode each synchronized reset follows its pin through the bypass, and the synchronizer flops
