@@ -3,9 +3,10 @@ ECO rounds
 
 Every grade after the base is the routed base database changed by ECO rounds,
 never a new implementation. ``eco148`` is the base with one timing round at
-675.7 ps, ``eco152`` is ``eco148``'s layout with four more at 657.9 ps, and
-revision B is laid last on each of the three grades as a functional round.
-The design plan (ECO revision, Netlist revision B) gives their rules and the
+675.7 ps, ``eco152`` is ``eco148``'s layout with four more at 657.9 ps,
+revision B is laid on each of the three grades as a functional round, and
+revision C last as the reset round. The design plan (ECO revision, Netlist
+revision B, Netlist revision C) gives their rules and the
 integration notes (Grades and revisions) what they mean for the chip. This
 page gives the slack of every round with the run that measured it; the runs
 are listed in runs/README.rst.
@@ -111,3 +112,24 @@ revision B layout that signoff-4 signed off), the functional round's 426
 cells sit beside the output stage, output buffer and register block cells
 that they connect to, and do not change the picture visibly. The routed
 layout of revision A's base is in runs/final-layout.png.
+
+Reset round: revision C
+-----------------------
+
+Revision C's reset changes are laid last on each grade's functional round
+layout: one moved pin and seven cells, with no repair round
+(runs/reset-1.rst). Slack is that of the whole sign-off run release-1.4. The
+footprint counts from the signed-off base over all rounds of the grade.
+
+======  ==========================  =======================  =================  =====  ========================  ==================
+grade   setup WNS SS / TT / FF      hold WNS SS / TT / FF    footprint          SLVT   equivalence               sign-off
+======  ==========================  =======================  =================  =====  ========================  ==================
+base    +12.3 / +125.3 / +161.3 ps  +21.4 / +13.7 / +4.8 ps  0.45% (440 cells)  25.9%  EQUIVALENT to revision C  PASS (release-1.4)
+eco148  +4.8 / +112.7 / +146.8 ps   +20.1 / +11.7 / +4.7 ps  0.76% (745)        26.1%  EQUIVALENT to revision C  PASS (release-1.4)
+eco152  +3.8 / +102.1 / +138.4 ps   +12.7 / +8.3 / +3.0 ps   1.82% (1,774)      26.8%  EQUIVALENT to revision C  PASS (release-1.4)
+======  ==========================  =======================  =================  =====  ========================  ==================
+
+Against the functional round's sign-off (signoff-4), setup at SS moved by
++0.1, 0 and -0.5 ps and hold at FF by at most 0.1 ps, and every grade routed
+with no router violation.
+

@@ -649,9 +649,9 @@ Netlist revision B
 Revision A is the RTL that the three grades were built and signed off from
 (frozen at commit 3f0dd4c). Revision B adds one register, REINTERP at address
 0x07, which counts the re-interpolated subblocks of completed blocks, and
-nothing else: no port, clock, macro, clock gate or unit changes. ``rtl/``,
-the model, the testbench and the specification describe revision B, the
-delivered design. Revision B's RTL is frozen at commit a188d81.
+nothing else: no port, clock, macro, clock gate or unit changes. Revision B's
+RTL is frozen at commit a188d81, and revision C (below) is the delivered
+design.
 
 The count is kept in three places, each on the clock branch of its own unit
 and so behind that unit's clock gate:
@@ -683,9 +683,10 @@ synchronous reset from ``rst_n``'s synchronizer.
 
 The base layout is still built from revision A and routed as released, and
 the timing rounds of eco148 and eco152 stay proved against revision A. The
-build recovers revision A by applying the committed reverse patch
-(``eco/revision_a.patch``) to a copy of ``rtl/``, so an exported tree without
-history rebuilds every layout. ``make check-revision-a`` compares the three
+build recovers revision B from a copy of ``rtl/`` with the committed reverse
+patch ``eco/revision_b.patch``, checks it against the digests of revision B's
+files, and recovers revision A from it with ``eco/revision_a.patch``, so an
+exported tree without history rebuilds every layout. ``make check-revision-a`` compares the three
 layouts with release 1.2's DEF digests before the functional round starts.
 
 Functional round
@@ -713,6 +714,51 @@ and resized buffers) hold as for the timing rounds. Each grade's final
 netlist is proved equal to revision B's RTL with ``scan_en`` held at 0, and
 the same proof against revision A's RTL must fail. The rounds and their
 slack are recorded in runs/functional-1.rst and tabled on the ECO rounds
-page. Release 1.3 delivers revision B on the
+page. Release 1.3 delivered revision B on the
 three grades, signed off in one run from a clean clone
 (runs/release-1.3.rst).
+
+Netlist revision C
+------------------
+
+Revision C changes the reset handling between the ports, the register bridge
+and the core, and nothing else: no port, register, clock, macro or clock gate
+is added. ``rtl/``, the model, the testbench and the specification describe
+revision C, the delivered design.
+
+* ``rst_n`` gets a fifth synchronizer, ``u_rst_core_csr`` on ``csr_clk``. It
+  clears the bridge's request level, and together with ``csr_rst_n``'s
+  synchronizer it masks that level at the input of the request synchronizer
+  into ``clk``, from the assertion of either reset. A request level that
+  powers up high, or that stands when ``rst_n`` arrives, therefore never
+  reaches the core with the address and data that the bridge does not reset.
+  A request that the host still holds is raised again after the release.
+* The port copy of ``rst_n``'s synchronizer (``u_rst_port``) takes the core
+  copy's second stage into its first stage instead of a constant. The ports
+  release two ``clk`` edges after the core copy, whichever edge each first
+  stage resolves on.
+
+The interface specification (Resets, Register access and resets) gives the
+outcomes. The probe ``tb/bdof_reset_probe.sv`` tests both changes from forced
+power-up and release states, and fails on revision B's RTL.
+
+Reset round
+~~~~~~~~~~~
+
+Revision C reaches each grade as a further functional ECO, the reset round,
+laid on the routed layout that the grade's functional round left.
+``scripts/reset_eco.py`` writes the change list from that layout's DEF, and
+the build checks that it equals the committed list (``eco/reset_*.changes``).
+The round moves the D input of ``u_rst_port.meta`` from its tie cell to the
+core copy's second stage, and adds seven cells: the two flops of
+``u_rst_core_csr`` (DFFASRHQNx1, off the scan chains like every synchronizer)
+on the leaf net of ``csr_rst_n``'s synchronizer, two inverters, its
+test-mode bypass (AO22), an AND2 on the request flop's D and an AND3 at the
+first stage of the request synchronizer. The freed tie cell feeds the new
+first stage. No placed cell moves, only the 17 changed nets are routed again,
+and no repair round is needed. Each grade's final netlist is proved equal to
+revision C's RTL, and the footprint, SLVT and clock-tree rules hold as for
+the functional round. The round is recorded in runs/reset-1.rst and its slack
+is tabled on the ECO rounds page. Release 1.4 delivers revision C on the
+three grades (runs/release-1.4.rst).
+

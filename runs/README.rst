@@ -64,6 +64,16 @@ release-1.3a    0e54744     eco152 (FAIL)    +4.3        0           +3.0   -   
 release-1.3     286fd45     base (PASS)      +12.2       0           +4.8   -         0      14,279
 release-1.3     286fd45     eco148 (PASS)    +4.8        0           +4.7   -         0      14,281
 release-1.3     286fd45     eco152 (PASS)    +4.3        0           +3.0   -         0      14,291
+reset-1a        -           base (FAIL)      -4,006.4    -7,559      +4.8   -         -      -
+reset-1b        -           base, slack      +12.3       0           +4.8   -         -      -
+reset-2         5d9ec3c     eco148, slack    +4.8        0           +4.7   -         0      -
+reset-2         5d9ec3c     eco152, slack    +3.8        0           +3.0   -         0      -
+release-1.4a    1b8dbd9     base (FAIL)      +12.3       0           +4.8   -         0      14,280
+release-1.4a    1b8dbd9     eco148 (FAIL)    +4.8        0           +4.7   -         0      14,282
+release-1.4a    1b8dbd9     eco152 (FAIL)    +3.8        0           +3.0   -         0      14,292
+release-1.4     d67a013     base (PASS)      +12.3       0           +4.8   -         0      14,280
+release-1.4     d67a013     eco148 (PASS)    +4.8        0           +4.7   -         0      14,282
+release-1.4     d67a013     eco152 (PASS)    +3.8        0           +3.0   -         0      14,292
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -116,6 +126,15 @@ Records:
   a clean clone in one run, and the attempt before it (release-1.3a), whose
   netlist checks failed because ``make signoff`` did not synthesize revision
   B; it was stopped during eco148's sign-off.
+* reset-1.rst: revision C's reset changes laid on the three grades as the
+  reset round; its first form (reset-1a, with the shift-mode bounds reset-1b),
+  whose crossings check failed on the port reset copy, and the checks of the
+  form laid (reset-2).
+* release-1.4.rst: the release run of revision C on the three grades from a
+  clean clone in one run, the first pass before it (release-1.4a), whose
+  record check failed on the new exception count and whose eco148 bench hit a
+  guard that did not work in Verilator, and the record of the new figures
+  (record-5).
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its
@@ -143,6 +162,12 @@ reports were written (a dash marks a hold figure not yet written). Round 3
 of each grade is the layout that signoff-4 signed off, with ``--record``
 (runs/signoff.csv). signoff-4r passed the same build again with the
 release bars, from the working tree rather than a clean clone.
+
+The reset-1 rows are sign-off's checks on the base in the working tree before
+commit 69d800e, with the first form of revision C: reset-1a failed slack in
+shift mode (its figures) and crossings, and reset-1b passed slack with the
+shift-mode bounds (functional figures). reset-2 is the form laid, with
+``--only slack,frozen,routing``.
 
 Revision A's RTL was frozen at commit 3f0dd4c, and revision B's is frozen at
 commit a188d81. The outline joins the limits as a die
