@@ -214,8 +214,9 @@ runs/.
    * - 20
      - Software clears BLOCKS, a mode 2 block completes, then it clears
        REINTERP: the pair reads 1 block and 0 subblocks. Back-to-back reads
-       straddle completions the same way, since accesses are 30 to 60 ns
-       apart and blocks 42 to 45 ns.
+       straddle completions the same way, since accesses are performed
+       about ten ``csr_clk`` cycles (100 ns) or more apart and blocks
+       complete every 42 to 45 ns.
      - moderate
      - REINTERP counts the subblocks of completed blocks. The interface
        specification states that the two are separate accesses, consistent

@@ -186,8 +186,9 @@ Concurrent updates
 * STATUS, BLOCKS and REINTERP are read in the ``clk`` domain at the cycle the
   access is performed. A read in the cycle of a completion returns the value
   before that block is counted.
-* BLOCKS and REINTERP are two accesses, 30 to 60 ns apart, and a block
-  completes every 42 to 45 ns at full rate. A pair read or cleared while blocks
+* BLOCKS and REINTERP are two accesses, performed about ten ``csr_clk``
+  cycles (100 ns) or more apart, and a block completes every 42 to 45 ns at
+  full rate. A pair read or cleared while blocks
   complete can therefore straddle a completion. For example, software that
   clears BLOCKS and then REINTERP while a re-interpolation block completes in
   between reads 1 block and 0 subblocks. A pair read while STATUS shows idle
