@@ -28,8 +28,9 @@ HANDOFF_OPENROAD = $(OPENROAD) -exit -no_splash -no_init
 
 HANDOFF_LAYOUT_VIEWS := bdof.lef bdof.v bdof_physical.v
 HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),bdof_$(corner).spef)
+HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),bdof_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := bdof.odb bdof.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPEF_VIEWS) \
-                 $(foreach corner,$(HANDOFF_CORNERS),bdof_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),bdof_$(mode).sdc)
+                 $(foreach corner,$(HANDOFF_CORNERS),bdof_$(corner).lib) $(HANDOFF_SDC_VIEWS)
 
 .PHONY: handoff handoff-views $(addprefix handoff-,$(HANDOFF_REVISIONS)) \
         check-views check-views-revision check-views-bad $(addprefix check-views-,$(HANDOFF_REVISIONS))
@@ -62,7 +63,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT_VIEWS)) &: $(HANDOFF_DIR)/bdof.odb 
 # OpenROAD extracts them from the DEF as sign-off does, and single-threaded like it. The router's extraction
 # is an engine of its own: given sign-off's rules and via resistances, it writes the same file as without
 # them, and its parasitics cost the worst setup paths up to 10 ps against sign-off's.
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SPEF_VIEWS)) &: $(HANDOFF_RESULTS)/6_final.def flow/handoff_spef.tcl
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SPEF_VIEWS)) &: $(HANDOFF_RESULTS)/6_final.def flow/handoff_spef.tcl flow/corner_libraries.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DEF=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $(HANDOFF_OPENROAD) -threads 1 flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
@@ -77,12 +78,19 @@ $(HANDOFF_DIR)/bdof_%.lib: $(HANDOFF_DIR)/bdof_%.spef $(HANDOFF_DIR)/bdof.odb fl
 	  || { tail -n 20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
 	grep -E '^worst slack' $(HANDOFF_WORK)/liberty_$*.log | sed 's/^/$*: /'
 
-# Constraints of each mode at the revision's period
-$(HANDOFF_DIR)/bdof_%.sdc: constraints/bdof_%.sdc $(HANDOFF_DIR)/bdof_ss.spef $(HANDOFF_DIR)/bdof.odb \
+# Constraints of each mode at each corner, at the revision's period
+# A file a mode and corner, since the port budgets count from a register that sign-off takes at each corner.
+# OpenROAD writes them in a session like sign-off's, with the corner's parasitics read before the constraints.
+# The router's session measures the arrivals its own way: it took another register than sign-off at every
+# corner of every grade, and the views' port paths then read up to 2.0 ps from sign-off's at TT.
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_VIEWS)): $(HANDOFF_DIR)/bdof_%.sdc: \
+                           $(foreach mode,$(HANDOFF_MODES),constraints/bdof_$(mode).sdc) \
+                           $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SPEF_VIEWS)) $(HANDOFF_RESULTS)/6_final.def \
                            flow/handoff_sdc.tcl flow/corner_libraries.tcl
-	CLK_PERIOD_PS=$(HANDOFF_PERIOD) HANDOFF_MODE=$* HANDOFF_DATABASE=$(HANDOFF_DIR)/bdof.odb \
-	HANDOFF_SPEF=$(HANDOFF_DIR)/bdof_ss.spef HANDOFF_SDC=$@ \
-	  $(HANDOFF_PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	@mkdir -p $(HANDOFF_WORK)
+	CLK_PERIOD_PS=$(HANDOFF_PERIOD) HANDOFF_MODE=$(session_mode) HANDOFF_CORNER=$(session_corner) \
+	HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_SPEF=$(HANDOFF_DIR)/bdof_$(session_corner).spef HANDOFF_SDC=$@ \
+	  $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
 # Views against their layout
@@ -139,11 +147,11 @@ handoff-correlate-all: $(addprefix handoff-correlate-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-correlate-,$(HANDOFF_REVISIONS)): handoff-correlate-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-correlate HANDOFF_REVISION=$*
 
-$(HANDOFF_SLACK)/slack_%.tsv: $(addprefix $(HANDOFF_DIR)/,bdof.v $(HANDOFF_SPEF_VIEWS) $(foreach mode,$(HANDOFF_MODES),bdof_$(mode).sdc)) \
+$(HANDOFF_SLACK)/slack_%.tsv: $(addprefix $(HANDOFF_DIR)/,bdof.v $(HANDOFF_SPEF_VIEWS) $(HANDOFF_SDC_VIEWS)) \
                               scripts/view_slack.tcl flow/corner_libraries.tcl
 	@mkdir -p $(@D)
 	VIEW_MODE=$(session_mode) VIEW_CORNER=$(session_corner) VIEW_NETLIST=$(HANDOFF_DIR)/bdof.v \
-	VIEW_SDC=$(HANDOFF_DIR)/bdof_$(session_mode).sdc VIEW_SPEF=$(HANDOFF_DIR)/bdof_$(session_corner).spef VIEW_SLACK=$@ \
+	VIEW_SDC=$(HANDOFF_DIR)/bdof_$*.sdc VIEW_SPEF=$(HANDOFF_DIR)/bdof_$(session_corner).spef VIEW_SLACK=$@ \
 	  $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) scripts/view_slack.tcl > $(HANDOFF_SLACK)/slack_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_SLACK)/slack_$*.log; exit 1; }
 

@@ -12,3 +12,14 @@ proc read_corner_libraries {process {corner ""}} {
     }
     read_liberty {*}$into $platform/lib/NLDM/fakeregfile_64x64.lib
 }
+
+# The platform's technology and cell LEF files and the register file's, for OpenROAD sessions that read a
+# DEF or link a netlist
+proc read_platform_lefs {} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL SRAM} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeregfile_64x64.lef
+}

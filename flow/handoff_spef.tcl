@@ -3,12 +3,8 @@
 # Layout from its DEF
 # OpenROAD can't read the router's database, so the layout is read again from the flow's DEF with the
 # platform's LEF files, as sign-off reads it.
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL SRAM} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_64x64.lef
+source flow/corner_libraries.tcl
+read_platform_lefs
 read_def $::env(HANDOFF_DEF)
 
 # Via resistance
@@ -21,6 +17,7 @@ foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8
 # Extraction
 # The rules hold a single model, so one extraction serves the slow, typical and fast corners unscaled.
 define_process_corner -ext_model_index 0 X
+set platform $::env(FLOW_HOME)/platforms/asap7
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set extracted $::env(HANDOFF_WORK)/extracted.spef
 write_spef $extracted

@@ -11,12 +11,7 @@ read_corner_libraries $process
 
 # Netlist view
 # OpenROAD links a netlist only against LEF masters, so the platform's LEF files come first.
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL SRAM} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_platform_lefs
 read_verilog $::env(VIEW_NETLIST)
 link_design bdof
 
