@@ -26,7 +26,7 @@ on each grade's signed-off layout as a functional ECO round
 second one, the reset round. Every grade therefore keeps its released layout
 apart from those cells and their repair.
 
-Unless a table says otherwise, the figures below come from run release-1.4,
+Unless a table says otherwise, the figures below come from run release-1.5,
 the whole sign-off of the three grades with the release bars from a clean
 clone, and from that run's timing reports. The same run builds the hand-off
 views and times them against sign-off, records the shift-mode slack of
@@ -42,7 +42,7 @@ Pins
 Pins sit on all four edges, grouped by interface. Positions are measured on
 the base layout (commit 6ba1446) from the die's south-west corner, along the
 edge. Every grade and revision has the same pins (sign-off's frozen check in
-release-1.4). The order of the pins within a group is in the LEF view.
+release-1.5). The order of the pins within a group is in the LEF view.
 
 =====  =======  ======  ========================================  ======  ==================
 edge   layers   pins    ports                                     count   position (um)
@@ -157,16 +157,16 @@ BUFx2 through its wire must add that hold on its side.
 The SPEF views are extracted as sign-off extracts them, from the DEF with
 sign-off's rules and settings. Each grade's file is the same as the SS file of
 its sign-off run byte for byte but for the date, and the one extraction serves
-all three corners. Timed with the netlist and SDC views in OpenROAD, each mode
-at each corner, the views give sign-off's worst setup and hold to the
-thousandth of a ps wherever the worst path starts at a register. Where it
-starts at a port, they differ by up to 0.25 ps in the base and ``eco152``.
-The largest differences lie on the path from ``pt_in_valid`` into the
-pass-through's clock gate, whose input delay counts from a reference register
-that the SDC views choose once for all three corners. In ``eco148`` that path
-has 1.68 ps less setup slack at TT in the views than in sign-off (+110.99
-against +112.67 ps). This is over the 1 ps that our comparison allows, so
-that comparison failed on ``eco148``, but the views are the pessimistic side.
+all three corners.
+
+There is an SDC view for each mode and corner, ``bdof_func_ss.sdc`` to
+``bdof_shift_ff.sdc``, and a chip's timing at a corner reads that corner's
+file. The port budgets count from the register nearest the mean clock arrival
+(``-reference_pin``), and that register is not the same one at each corner.
+Each view names the register that sign-off takes at its corner, and otherwise
+the files of a mode hold the same constraints. Timed with the netlist, SPEF
+and SDC views in OpenROAD, each mode at each corner, the views give sign-off's
+worst setup and hold to the thousandth of a ps on every grade (release-1.5).
 The Liberty views are written from the same parasitics and carry the port
 timing, not the inner register paths.
 
@@ -206,7 +206,7 @@ The block fixes the hold of its own inputs against a minimum input delay of
 0. Its outputs are checked with a minimum output delay of 0 too, so a
 neighbour whose input register needs more hold than its wire gives must fix
 that on its side. The worst slack at each interface, over its inputs and
-outputs, was as follows in functional mode (release-1.4, each grade at its
+outputs, was as follows in functional mode (release-1.5, each grade at its
 own period).
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
@@ -229,7 +229,7 @@ and at least 9.3 ps of hold at FF, into the register bridge's scan flops
 (sign-off's shift-mode reports). Our own record of those paths,
 ``make scan-en-slack``, times the paths from ``scan_en`` in shift mode at
 every corner of each grade, with the parasitics that the grade's sign-off run
-extracted. In release-1.4 it gives:
+extracted. In release-1.5 it gives:
 
 ======  =================================  =====================================  =======================
 grade   setup, worst, SS / TT / FF         setup across the clocks, SS / TT / FF  hold, SS / TT / FF
@@ -344,7 +344,7 @@ Power and IR drop
 
 The figures are for the sustained workload run of the testbench at the slow
 corner (SS, 0.63 V, 100 C), with ``clk`` at each grade's period (704.2,
-675.7 and 657.9 ps) and ``csr_clk`` at 10 ns, from release-1.4.
+675.7 and 657.9 ps) and ``csr_clk`` at 10 ns, from release-1.5.
 The register files have a typical view only, so their power is the view's
 figure plus the 1.5 mW per macro that the specification's IR-drop target takes,
 and it is an estimate. The activity comes from a simulation without cell
@@ -396,7 +396,7 @@ M7, M6 and M5 carry straps at a pitch of 5.4 um, M5 also joins the register file
 bars, and M1 and M2 are the cell rails.
 
 Signals route on M2 to M7 and use M1 only inside the cells. No signal wire
-lies above M7. The routed wire of release-1.4 splits over the layers as
+lies above M7. The routed wire of release-1.5 splits over the layers as
 follows.
 
 =====  ==========  ==========  ==========
@@ -428,7 +428,7 @@ the other clock's flops are only bound to settle within one shift period.
 The shift constraints time its paths into every scan flop and clock gate.
 
 Every grade has 16 chains of the same lengths, 15,313 scan flops in all, as
-its chain map and our own scan shift simulation show (release-1.4, 1,300 bits
+its chain map and our own scan shift simulation show (release-1.5, 1,300 bits
 through each chain, 16 passed on each grade).
 
 ==========================  ========  =======  =============
@@ -478,7 +478,7 @@ seven cells: the two flops of ``u_rst_core_csr`` on the leaf net of
 the request flop's D and an AND3 at the first stage of the request
 synchronizer. Legalization places them in free sites, and no repair round
 follows. Each grade's final netlist is proved equal to revision C's RTL with
-``scan_en`` held at 0, and release-1.4 signed it off with the same limits.
+``scan_en`` held at 0, and release-1.5 signed it off with the same limits.
 All three grades therefore have the same outline, pins and supply pins and
 drop into the same slot, while the netlist, Liberty, SPEF, SDC and GDS
 differ.
@@ -487,7 +487,7 @@ differ.
 figure                           base                ``eco148``          ``eco152``
 ===============================  ==================  ==================  ==================
 ``clk`` period                   704.2 ps            675.7 ps            657.9 ps
-sign-off                         PASS (release-1.4)  PASS (release-1.4)  PASS (release-1.4)
+sign-off                         PASS (release-1.5)  PASS (release-1.5)  PASS (release-1.5)
 setup slack, SS                  +12.3 ps            +4.8 ps             +3.8 ps
 hold slack, FF                   +4.8 ps             +4.7 ps             +3.0 ps
 ``clk`` mean arrival, SS         250.0 ps            250.0 ps            250.4 ps
@@ -538,7 +538,7 @@ Known limitations
 -----------------
 
 The first of these misses a target of the specification, and the others are
-within the specification's targets. Figures come from run release-1.4 unless
+within the specification's targets. Figures come from run release-1.5 unless
 an item names another run.
 
 * **Re-interpolated subblocks are slow.** The output stage takes four times a
@@ -568,7 +568,7 @@ an item names another run.
 * **Cells of the xp and x1p sizes.** The flow's keep-out list names them, as
   the platform's does, to ease routing congestion. The delivered layouts hold
   2,421 (base), 2,440 (``eco148``) and 2,460 (``eco152``) logic cells of these
-  sizes, counted by cell name in the final DEFs of release-1.4, with fill
+  sizes, counted by cell name in the final DEFs of release-1.5, with fill
   cells left out; that is about 2.5% of the 98,125 placed cells. Most were not
   placed by the rounds: revision A's base layout already holds 2,414. The
   synthesized netlist has none; the flow's timing repair at the floorplan,
@@ -596,17 +596,12 @@ an item names another run.
 * **Pass-through stages at the east end.** Both stages lie at the east end of
   the band, not stage 1 at the west edge as planned, so each input bit crosses
   the block before its first register (see Coefficient pass-through; base
-  layout as rebuilt in release-1.4).
+  layout as rebuilt in release-1.5).
 * **No board driver in the views.** Timed without one, the views' worst hold
   at SS is -1.18 ps in the base and -1.05 ps in ``eco148`` (+0.04 ps in
   ``eco152``), at the pass-through inputs as far as revision A's views showed.
   A chip that drives them faster than a BUFx2 must add that hold (see Port
   timing).
-* **eco148's views differ at TT.** Timed with the views, the port path from
-  ``pt_in_valid`` into the pass-through's clock gate has 1.68 ps less setup
-  slack at TT than sign-off gives, over the 1 ps that our comparison of the
-  views allows, so that comparison fails on ``eco148``. The views are the
-  pessimistic side (see Port timing).
 * **Sign-off's shift-mode audit is slow.** It takes most of each sign-off run:
   the checks that wait for it ended 53 minutes into the base's run of
   signoff-4, and the base's and ``eco152``'s runs side by side took 44 minutes

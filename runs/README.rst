@@ -74,6 +74,9 @@ release-1.4a    1b8dbd9     eco152 (FAIL)    +3.8        0           +3.0   -   
 release-1.4     d67a013     base (PASS)      +12.3       0           +4.8   -         0      14,280
 release-1.4     d67a013     eco148 (PASS)    +4.8        0           +4.7   -         0      14,282
 release-1.4     d67a013     eco152 (PASS)    +3.8        0           +3.0   -         0      14,292
+release-1.5     38273c5     base (PASS)      +12.3       0           +4.8   -         0      14,280
+release-1.5     38273c5     eco148 (PASS)    +4.8        0           +4.7   -         0      14,282
+release-1.5     38273c5     eco152 (PASS)    +3.8        0           +3.0   -         0      14,292
 ==============  ==========  ===============  ==========  ==========  =====  ========  =====  ===========
 
 Testbench runs:
@@ -135,6 +138,12 @@ Records:
   record check failed on the new exception count and whose eco148 bench hit a
   guard that did not work in Verilator, and the record of the new figures
   (record-5).
+* handoff-5.rst: the hand-off SDC views written for each mode and corner,
+  first by the router (handoff-5a), whose reference registers on ``clk``
+  were not sign-off's, then in OpenROAD (handoff-5), whose views give
+  sign-off's timing on every grade.
+* release-1.5.rst: the release run of the same layouts with the SDC views
+  of each mode and corner, from a clean clone in one run.
 
 place-2 is the placement of the signed-off layout: register-to-register WNS
 -0.7 ps at 704.2 ps and -28.3 ps at 675.7 ps, before the clock tree and its

@@ -26,7 +26,7 @@ bridge; clock-tree buffers black.
 
 ## Targets and results
 
-| target | specification | base, 704.2 ps (release-1.4) | eco148, 675.7 ps (release-1.4) | eco152, 657.9 ps (release-1.4) |
+| target | specification | base, 704.2 ps (release-1.5) | eco148, 675.7 ps (release-1.5) | eco152, 657.9 ps (release-1.5) |
 |---|---|---|---|---|
 | core clock, setup at SS | 704.2 ps base, 675.7 ps final | +12.3 ps | +4.8 ps | +3.8 ps |
 | hold at FF (SS) | no negative slack | +4.8 ps (+21.4 ps) | +4.7 ps (+20.1 ps) | +3.0 ps (+12.7 ps) |
@@ -47,7 +47,7 @@ bridge; clock-tree buffers black.
 | die | at most 29,220 um2 | 251.2 x 116.3 um (29,219.9 um2) | same | same |
 | size | about 82,000 cells, 20 macros | 79,199 cells, 20 macros | same | same |
 
-Every figure is from run release-1.4 (commit d67a013). Timing is at
+Every figure is from run release-1.5 (commit 38273c5). Timing is at
 SS (0.63 V, 100 C) unless marked; power at SS is 230.3, 237.7 and
 244.0 mW. Scan, gating, latency, utilization, SLVT and the footprint are the
 project's own checks in that run. The two latency counts are explained on
@@ -59,12 +59,14 @@ listed on the [Runs](runs/README.rst) page.
 
 ## What is closed and what is open
 
-Closed: release 1.4 (its record: [Release 1.4](runs/release-1.4.rst)), one
+Closed: release 1.5 (its record: [Release 1.5](runs/release-1.5.rst)), one
 uninterrupted `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-commit d67a013, which rebuilt revision A's layouts with release 1.2's
+commit 38273c5, which rebuilt revision A's layouts with release 1.2's
 DEF digests, laid the functional and reset rounds on each grade, and gave
 SIGNOFF PASS with the release bars on all three grades. Every own check
-passed but one (below), whose failure made the run end with exit 2. With it: the specification (`doc/`), the
+passed, and the run ended with exit 0. The hand-off views' timing equals
+sign-off's to 0.001 ps in every mode and at every corner of the three
+grades. With it: the specification (`doc/`), the
 model and the testbench (twelve runs, 99% line and branch coverage, and the
 checks inside the block, the reset probe among them), the RTL of revision C
 at full size, the constraints of both modes, the flow to GDS, the timing,
@@ -74,12 +76,9 @@ Open:
 
 - The time of a re-interpolated subblock misses its target: four times a
   corrected one's, where the specification asks for three.
-- The hand-off views' timing of eco148 at TT differs from sign-off's by
-  1.7 ps on one path, over the check's 1 ps tolerance (integration notes,
-  Known limitations). The other 41 comparisons are within it.
 
 There is no pending row in `tb/` or `signoff/`. The figures above come from
-release-1.4 on commit d67a013. Known limitations, with their figures,
+release-1.5 on commit 38273c5. Known limitations, with their figures,
 are listed in the [integration notes](doc/integration.rst) (Known
 limitations).
 
@@ -96,10 +95,10 @@ limitations).
 - `make signoff` rebuilds everything from a clean checkout and runs
   `signoff run` on `signoff/bdof.toml`, `signoff/bdof_eco148.toml` and
   `signoff/bdof_eco152.toml`, then the own checks and the views;
-  `SIGNOFF_ARGS=--release` sets the release bars. Release-1.4 took
-  7,203 s (2 h) on 15 cores, with a peak of 42.2 GB.
+  `SIGNOFF_ARGS=--release` sets the release bars. Release-1.5 took
+  8,795 s (2 h 27 min) on 15 cores, with a peak of 43.3 GB.
 - `make handoff` writes each grade's views (GDS, LEF, Liberty per corner,
-  netlist, SPEF, SDC) into `build/handoff/`.
+  netlist, SPEF, SDC per mode and corner) into `build/handoff/`.
 
 [Building, testing and sign-off](scripts/README.rst) lists every step. The project
 needs the `signoff` command, which is its sign-off; OpenROAD-flow-scripts
