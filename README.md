@@ -90,8 +90,8 @@ limitations).
   timing round, compares the layouts with release 1.2's digests, lays the
   functional and reset rounds, and runs sign-off's layout and slack checks, the
   equivalence proofs and every own check with its bad case. A dry run from
-  a clean clone of commit afc7418 with an empty home passed all 34 steps in
-  2,293 s (38 minutes).
+  a clean clone of commit f295f39 with an empty home passed all 34 steps in
+  2,222 s (37 minutes).
 - `make signoff` rebuilds everything from a clean checkout and runs
   `signoff run` on `signoff/bdof.toml`, `signoff/bdof_eco148.toml` and
   `signoff/bdof_eco152.toml`, then the own checks and the views;
